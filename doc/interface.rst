@@ -294,7 +294,8 @@ taken one edge after the top drives it, and each output comes from a register.
    * - ``cand_data[95:0]``
      - out
      - clk_half
-     - four candidates, candidate i at bits 24i+23 to 24i, in key order; changes at F22
+     - four candidates, candidate i at bits 24i+23 to 24i, in key order; changes at F22.
+       The train field holds the local train (0 to 3), and the top makes it global (4p + local)
    * - ``evt_read``, ``evt_read_address[7:0]``, ``evt_read_slot[1:0]``
      - in
      - clk_half
@@ -310,7 +311,8 @@ taken one edge after the top drives it, and each output comes from a register.
    * - ``status_strobe``
      - out
      - clk_fast
-     - ``bx_strobe`` as sampled by the west register
+     - ``bx_strobe`` as sampled by the west register, registered again at the east pin
+       (high at F1 for a strobe sampled at F0)
    * - ``status_strobe_error``
      - out
      - clk_fast

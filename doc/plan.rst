@@ -15,7 +15,7 @@ placed four times as ``partition_0`` (north) to ``partition_3`` (south).
 Partition p holds channels 16p to 16p+15 and trains 4p to 4p+3. The top
 ``crowberry_tof`` holds the four partitions, the east column of shared logic
 and the port buffers. Port-level behaviour and the register map are in the
-interface description (``doc/interface.rst``).
+Crowberry-TOF interface description.
 
 Clocks and modes
 ----------------
@@ -77,9 +77,10 @@ of clk_half and clk_bx coincide with F0 of every crossing.
 
 The counter cannot be started straight from a port, because it sits on the
 early branch about 3 to 4 ns ahead of the partition registers. Instead the
-strobe of ``partition_1`` is registered at its west edge, sent out on
-``status_strobe``, registered again in the column on the main clk_fast tree,
-and passed to the counter through one early-branch flop placed beside it. The
+strobe of ``partition_1`` is registered at its west edge and again at its
+east pin, sent out on ``status_strobe``, registered in the column on the main
+clk_fast tree, and passed to the counter through one early-branch flop placed
+beside it. The
 first strobe sampled after the partitions leave reset therefore reaches the
 counter three edges later (at F3), the counter leaves its stopped value at F4,
 and F4 is the first rising edge of both divided clocks. It is beat 0 of the
@@ -660,11 +661,12 @@ All of these are measured flat over both levels by the project's own scripts.
 Verification
 ------------
 
-The reference model (``tb/tof_model_pkg.sv``) is transaction-level. It takes
+The reference model is a transaction-level SystemVerilog package beside the
+testbench. It takes
 the hits of each crossing, the tables and windows, and the accepts, and gives
 the primitives of each crossing and the words of each event. The self-checking
 top-level testbench drives the ports, checks every primitive in its exact
 clk_bx cycle, every event word and every AHB response against the model, and
-has a watchdog. Its runs are listed with the review table
-(``doc/design_review.rst``). The workload run prints the figures
+has a watchdog. Its runs are listed with the design review
+table. The workload run prints the figures
 ``crossing_cycles``, ``event_cycles``, ``latency_bx`` and ``lost_hits``.

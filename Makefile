@@ -1,0 +1,32 @@
+# Crowberry-TOF: RTL checks, implementation flow, hand-off views and sign-off.
+# `make ci` is the test command that CI runs. Flow targets are in flow/flow.mk.
+
+SHELL = /bin/bash
+SIGNOFF ?= signoff
+JOBS ?= 8
+export TMPDIR = /tmp
+
+LEVELS = tof_partition crowberry_tof
+
+.PHONY: all ci lint bench mutants early check-floorplan
+
+all: ci
+
+include flow/flow.mk
+
+lint:
+	verilator --lint-only -Wall -Wno-fatal --top-module crowberry_tof \
+	  $$(python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))") \
+	  -y $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+
+# testbench on the RTL at both levels
+bench:
+	$(SIGNOFF) run signoff/tof_partition.toml --only lock,design,bench -j $(JOBS) --out build/signoff/bench-tof_partition
+	$(SIGNOFF) run signoff/crowberry_tof.toml --only lock,design,bench -j $(JOBS) --out build/signoff/bench-crowberry_tof
+
+mutants:
+	$(SIGNOFF) run signoff/tof_partition.toml --only mutants -j $(JOBS) --out build/signoff/mutants-tof_partition
+	$(SIGNOFF) run signoff/crowberry_tof.toml --only mutants -j $(JOBS) --out build/signoff/mutants-crowberry_tof
+
+ci:
+	bash scripts/ci_steps.sh
