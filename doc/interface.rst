@@ -235,6 +235,9 @@ Where requests meet
      - As for a table: crossings whose beat 0 is sampled after the data phase ends use the new
        value, crossings whose last beat was sampled before the address phase use the old one,
        and crossings in between may use either.
+   * - one crossing's windows
+     - A crossing uses one value of each window for all its trains and boundaries:
+       OUTLIER_WINDOW as it stands at F12 and MERGE_WINDOW as it stands at F4 of that crossing.
    * - AHB write to LATENCY in traffic
      - Accepts sampled after the data phase ends use the new value, accepts sampled before the
        address phase the old one, and an accept in between either.
