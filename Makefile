@@ -8,7 +8,7 @@ export TMPDIR = /tmp
 
 LEVELS = tof_partition crowberry_tof
 
-.PHONY: all ci lint bench mutants early check-floorplan
+.PHONY: all ci lint bench mutants early-partition early-top
 
 all: ci
 
@@ -30,3 +30,13 @@ mutants:
 
 ci:
 	bash scripts/ci_steps.sh
+
+# constraints and taps before routing, at both levels
+early-partition: $(PARTITION_RESULTS)/3_place.odb
+	$(SIGNOFF) run signoff/tof_partition.toml --early $(PARTITION_RESULTS)/3_place.odb -j $(JOBS) --out build/signoff/early-tof_partition
+
+early-top: $(TOP_RESULTS)/1_2_yosys.v
+	$(SIGNOFF) run signoff/crowberry_tof.toml --early $(TOP_RESULTS)/1_2_yosys.v -j $(JOBS) --out build/signoff/early-crowberry_tof
+
+$(TOP_RESULTS)/1_2_yosys.v:
+	$(MAKE) top-synth

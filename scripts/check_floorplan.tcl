@@ -1,11 +1,19 @@
-# Placed design against the floorplan and scan targets
-#
-# openroad -no_init -exit scripts/check_floorplan.tcl, with CHECK_LEVEL
-# (tof_partition or crowberry_tof), CHECK_ODB (a placed database) and
-# CHECK_CONFIG (the level's flow config.mk) in the environment.
+# Placed design against the floorplan and scan targets; CHECK_LEVEL,
+# CHECK_ODB and CHECK_CONFIG come from the environment
 
 set failures {}
-proc fail {message} {
+set pending {}
+set pending_seen {}
+
+# A miss listed in signoff/pending as check_floorplan/LEVEL/KEY stays open
+# without failing the check; a listed key that no longer fails is an error.
+proc fail {message {key ""}} {
+  set row "check_floorplan/$::level/$key"
+  if {$key ne "" && [dict exists $::pending $row]} {
+    lappend ::pending_seen $row
+    puts "OPEN $message ([dict get $::pending $row])"
+    return
+  }
   lappend ::failures $message
   puts "FAIL $message"
 }
@@ -24,6 +32,17 @@ set level $::env(CHECK_LEVEL)
 if {$level ni {tof_partition crowberry_tof}} { stop "unknown level $level" }
 foreach name {CHECK_ODB CHECK_CONFIG} {
   if {![file readable $::env($name)]} { stop "cannot read $::env($name)" }
+}
+
+# open items of this check
+if {[file exists signoff/pending]} {
+  set rows [open signoff/pending]
+  while {[gets $rows line] >= 0} {
+    if {[regexp {^(check_floorplan/\S+)\s+(.+)$} $line -> key reason]} {
+      dict set pending $key $reason
+    }
+  }
+  close $rows
 }
 
 # flow settings, from the config's plain assignments
@@ -218,7 +237,7 @@ if {[dict get $target utilization] ne ""} {
   set utilization [expr {100.0 * $cell_area / $free}]
   set limit [expr {[dict get $target utilization] + [dict get $target tolerance]}]
   if {$utilization > $limit} {
-    fail [format "utilization %.1f%% over the %.0f%% target (at most %.0f%%)" $utilization [dict get $target utilization] $limit]
+    fail [format "utilization %.1f%% over the %.0f%% target (at most %.0f%%)" $utilization [dict get $target utilization] $limit] utilization
   } else {
     pass [format "utilization %.1f%%" $utilization]
   }
@@ -273,12 +292,13 @@ foreach name $mid_height {
 }
 
 # scan chains, traced from each scan_in through buffers to a scan_out
-# Next element of a chain: the scan input or partition chain input that the
-# net reaches, directly or through buffers and inverters.
-proc next_in_chain {net} {
+# Next element of a chain: the scan input, partition chain input or chain
+# output pin that the net reaches, directly or through buffers and inverters.
+proc next_in_chain {net scan_out} {
   set pending [list $net]
   while {[llength $pending]} {
     set pending [lassign $pending net]
+    if {[lsearch -exact [$net getBTerms] $scan_out] >= 0} { return [list end {} {}] }
     foreach term [$net getITerms] {
       if {![$term isInputSignal]} continue
       set inst [$term getInst]
@@ -296,6 +316,39 @@ proc next_in_chain {net} {
   }
   return {}
 }
+# Source of a register's clock: the clock mux, port or other cell that the
+# clock pin reaches back through buffers, inverters and clock gates.
+proc clock_source {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  for {set depth 0} {$net ne "NULL" && $depth < 64} {incr depth} {
+    if {[llength [$net getBTerms]]} { return [[lindex [$net getBTerms] 0] getName] }
+    set driver ""
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} { set driver $term }
+    }
+    if {$driver eq ""} { return "" }
+    set cell [$driver getInst]
+    set master [[$cell getMaster] getName]
+    if {[string match sg13g2_buf* $master] || [string match sg13g2_inv* $master]} {
+      set net [[$cell findITerm A] getNet]
+    } elseif {[string match sg13g2_*lgcp* $master]} {
+      set net [[$cell findITerm CLK] getNet]
+    } else {
+      return [$cell getName]
+    }
+  }
+  return ""
+}
+
+# every flop of the level is a scan flop
+set plain {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] in {sg13g2_dfrbp_1 sg13g2_dfrbp_2 sg13g2_dfrbpq_1 sg13g2_dfrbpq_2}} {
+    lappend plain [$inst getName]
+  }
+}
+if {[llength $plain]} { fail "[llength $plain] flops without scan, such as [lindex $plain 0]" }
+
 set chain_count [dict get $target chains]
 if {[dict get $settings SCAN_CHAINS] != $chain_count} {
   fail "config SCAN_CHAINS is [dict get $settings SCAN_CHAINS], not $chain_count"
@@ -312,14 +365,16 @@ for {set index 0} {$index < $chain_count} {incr index} {
   if {$scan_in eq "NULL" || $scan_out eq "NULL"} { fail "chain $index has no scan_in or scan_out pin"; continue }
   set net [$scan_in getNet]
   set length 0
+  set first ""
   set last ""
   set ended 0
   while {$net ne "NULL" && $length <= $scan_flops} {
-    if {[lsearch -exact [$net getBTerms] $scan_out] >= 0} { set ended 1; break }
-    set reached [next_in_chain $net]
+    set reached [next_in_chain $net $scan_out]
     if {![llength $reached]} break
     lassign $reached kind inst net
+    if {$kind eq "end"} { set ended 1; break }
     if {$kind eq "flop"} {
+      if {$first eq ""} { set first $inst }
       set last $inst
       incr length
     }
@@ -330,6 +385,16 @@ for {set index 0} {$index < $chain_count} {incr index} {
   }
   if {$last ne "" && [string match *first_q* [$last getName]]} {
     fail "chain $index ends on a synchronizer's first stage [$last getName]"
+  }
+  # At the top every chain starts and ends on an hclk register.
+  if {$level eq "crowberry_tof"} {
+    foreach {end inst} [list start $first end $last] {
+      if {$inst eq ""} {
+        fail "chain $index has no top register at its $end"
+      } elseif {![string match *host_mux* [clock_source $inst]]} {
+        fail "chain $index ${end}s on [$inst getName], clocked from [clock_source $inst], not hclk"
+      }
+    }
   }
   lappend lengths $length
   incr visited $length
@@ -343,6 +408,12 @@ if {[llength $lengths] == $chain_count} {
     fail "chain lengths $lengths differ by more than 10%"
   } else {
     pass "$chain_count chains of $lengths flops, every scan flop on one"
+  }
+}
+
+foreach row [dict keys $pending] {
+  if {[string match "check_floorplan/$level/*" $row] && $row ni $pending_seen} {
+    fail "pending row $row no longer fails; remove it"
   }
 }
 

@@ -26,15 +26,20 @@ step() {
 step bench-partition signoff run signoff/tof_partition.toml --only lock,design,bench,mutants -j "$JOBS" --out build/ci/bench-tof_partition
 step bench-top signoff run signoff/crowberry_tof.toml --only lock,design,bench,mutants -j "$JOBS" --out build/ci/bench-crowberry_tof
 
-# partition through global placement, with the flow's own stops
+# partition through placement, with the flow's own stops on unconstrained
+# endpoints, unmatched constraints, illegal macros and unconnected supplies
 step partition-place make partition-place NUM_CORES="$JOBS"
 
-# constraints before routing
-step early-partition make early-partition
-step early-top make early-top
-
-# floorplan and scan targets of the placed partition
+# floorplan and scan targets of the placed partition, and the check's own
+# failure on a placement with planted faults
 step check-floorplan make partition-check
+step check-floorplan-selftest make partition-check-selftest
+
+# constraints before routing: the partition on its placed database, the top
+# on its synthesized netlist
+step early-partition make early-partition JOBS="$JOBS"
+step top-synth make top-synth NUM_CORES="$JOBS"
+step early-top make early-top JOBS="$JOBS"
 
 echo "failed steps: ${failures[*]:-none}"
 echo "$passed passed, $failed failed"

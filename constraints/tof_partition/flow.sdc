@@ -1,0 +1,12 @@
+# tof_partition, implementation constraints
+
+# The functional clocks and budgets. scan_en is left free, so that placement
+# and repair also see the scan paths and their hold.
+source constraints/tof_partition/clocks.sdc
+set_case_analysis 0 [get_ports test_mode]
+source constraints/tof_partition/ports.sdc
+
+# The scan enable is static in functional mode and settles within a 40 ns
+# shift cycle, so its tree only has to meet one clk_fast period here.
+set_input_delay {*}$fast -max 0.5 [get_ports scan_en]
+set_input_delay {*}$fast -min 0.0 [get_ports scan_en]

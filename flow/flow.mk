@@ -1,0 +1,106 @@
+# OpenROAD-flow-scripts runs of both levels, stage by stage under build/flow
+
+FLOW_HOME ?= /opt/orfs/flow
+NUM_CORES ?= 4
+export NUM_CORES
+export TMPDIR = /tmp
+
+# partition-STAGE and top-STAGE; FLOW_ARGS passes more flow variables
+FLOW_STAGES = synth floorplan place cts route finish
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HOME)
+PARTITION_FLOW = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/tof_partition/config.mk \
+                 WORK_HOME=$(CURDIR)/build/flow/tof_partition $(FLOW_ARGS)
+TOP_FLOW = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/crowberry_tof/config.mk \
+           WORK_HOME=$(CURDIR)/build/flow/crowberry_tof $(FLOW_ARGS)
+
+PARTITION_RESULTS = build/flow/tof_partition/results/ihp-sg13g2/tof_partition/base
+PARTITION_VIEWS = build/flow/tof_partition/views
+PARTITION_VIEW_SOURCE ?= 3_place
+TOP_RESULTS = build/flow/crowberry_tof/results/ihp-sg13g2/crowberry_tof/base
+
+.PHONY: $(addprefix partition-,$(FLOW_STAGES)) $(addprefix top-,$(FLOW_STAGES))
+.PHONY: partition-check-selftest partition-views partition-check partition-report partition-global-place top-check top-report
+
+# SRAM Liberty for the flow
+# The kit's views give A_DOUT a max_capacitance of 6.4e-14 in a library whose
+# unit is the pF, which stops the resizer (RSZ-0169). The copies state the
+# intended 0.064 pF.
+SRAM = RM_IHPSG13_1P_256x64_c2_bm_bist
+SRAM_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m55C
+SRAM_VIEWS = $(foreach corner,$(SRAM_CORNERS),build/flow/sram/$(SRAM)_$(corner).lib)
+
+build/flow/sram/%.lib: $(FLOW_HOME)/platforms/ihp-sg13g2/lib/%.lib
+	mkdir -p $(dir $@)
+	sed 's/max_capacitance  : "6.4e-14"/max_capacitance : 0.064/' $< > $@
+	grep -q 'max_capacitance : 0.064' $@
+
+# A changed constraint file renews the flow's copy of the SDC, so that the
+# flow restarts from the synthesized netlist.
+define renew_sdc
+	@if [ -f $(1)/1_2_yosys.sdc ] && [ -n "$$(find $(2) constraints/derates.sdc -newer $(1)/1_2_yosys.sdc)" ]; then \
+	  echo "constraints changed: renewing $(1)/1_2_yosys.sdc"; cp $(2)/flow.sdc $(1)/1_2_yosys.sdc; fi
+endef
+
+$(addprefix partition-,$(FLOW_STAGES)): partition-%: $(SRAM_VIEWS)
+	$(call renew_sdc,$(PARTITION_RESULTS),constraints/tof_partition)
+	$(PARTITION_FLOW) $*
+
+# The partition through global placement only, as CI runs it; the hooks stop
+# it on an unmatched constraint, an unconstrained endpoint, an illegal macro
+# or an unconnected supply.
+partition-global-place: $(SRAM_VIEWS)
+	$(call renew_sdc,$(PARTITION_RESULTS),constraints/tof_partition)
+	$(PARTITION_FLOW) $(CURDIR)/$(PARTITION_RESULTS)/3_3_place_gp.odb
+
+# Abstract of the placed partition for the top: one LEF, and a Liberty view
+# per corner, each written in a session of its own.
+partition-views: $(PARTITION_VIEWS)/tof_partition.lef
+
+$(PARTITION_VIEWS)/tof_partition.lef: $(PARTITION_RESULTS)/$(PARTITION_VIEW_SOURCE).odb $(SRAM_VIEWS)
+	mkdir -p $(PARTITION_VIEWS)
+	for corner in slow typ fast; do \
+	  VIEW_CORNER=$$corner VIEW_SOURCE=$(PARTITION_RESULTS)/$(PARTITION_VIEW_SOURCE).odb \
+	  VIEW_DIR=$(PARTITION_VIEWS) openroad -no_init -threads $(NUM_CORES) -exit \
+	    flow/scripts/partition_views.tcl > $(PARTITION_VIEWS)/$$corner.log 2>&1 || exit 1; \
+	done
+
+$(addprefix top-,$(FLOW_STAGES)): top-%: $(PARTITION_VIEWS)/tof_partition.lef
+	$(call renew_sdc,$(TOP_RESULTS),constraints/crowberry_tof)
+	$(TOP_FLOW) $*
+
+# floorplan and scan targets of the placed design
+partition-check: $(PARTITION_RESULTS)/3_place.odb
+	CHECK_LEVEL=tof_partition CHECK_ODB=$(PARTITION_RESULTS)/3_place.odb \
+	  CHECK_CONFIG=flow/tof_partition/config.mk \
+	  openroad -no_init -no_splash -threads 1 -exit scripts/check_floorplan.tcl
+
+# timing and size of a stage's database: make partition-report REPORT_STAGE=3_place
+REPORT_STAGE ?= 3_place
+partition-report:
+	$(PARTITION_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/scripts/report_stage.tcl \
+	  REPORT_STAGE=$(REPORT_STAGE) RUN_LOG_NAME_STEM=report_$(REPORT_STAGE)
+
+top-report:
+	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/scripts/report_stage.tcl \
+	  REPORT_STAGE=$(REPORT_STAGE) RUN_LOG_NAME_STEM=report_$(REPORT_STAGE)
+
+top-check: $(TOP_RESULTS)/3_place.odb
+	CHECK_LEVEL=crowberry_tof CHECK_ODB=$(TOP_RESULTS)/3_place.odb \
+	  CHECK_CONFIG=flow/crowberry_tof/config.mk \
+	  openroad -no_init -no_splash -threads 1 -exit scripts/check_floorplan.tcl
+
+# the floorplan check must fail on a placed partition with planted faults
+partition-check-selftest: $(PARTITION_RESULTS)/3_place.odb
+	mkdir -p build/check_selftest
+	CHECK_ODB=$(PARTITION_RESULTS)/3_place.odb BROKEN_ODB=build/check_selftest/broken.odb \
+	  openroad -no_init -no_splash -threads 1 -exit tests/faults/break_floorplan.tcl
+	CHECK_LEVEL=tof_partition CHECK_ODB=build/check_selftest/broken.odb \
+	  CHECK_CONFIG=flow/tof_partition/config.mk \
+	  openroad -no_init -no_splash -threads 1 -exit scripts/check_floorplan.tcl \
+	  > build/check_selftest/check.log 2>&1; \
+	  status=$$?; grep -E "^(FAIL|ERROR)" build/check_selftest/check.log; \
+	  if [ $$status -ne 1 ]; then echo "floorplan check did not fail on the broken placement (exit $$status)"; exit 1; fi
+	grep -q "not R0\|facing" build/check_selftest/check.log
+	grep -q "clk_fast on the west edge" build/check_selftest/check.log
+	grep -q "does not reach scan_out" build/check_selftest/check.log
+	@echo "floorplan check failed on the planted faults, as it must"

@@ -1,0 +1,68 @@
+# crowberry_tof sign-off configuration
+include = "signoff/crowberry_tof.limits.toml"
+design = "design.json"
+
+# Both divided clocks come from one counter on clk_fast, in a fixed phase.
+related_clocks = [["clk_fast", "clk_half", "clk_bx"]]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/crowberry_tof/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/crowberry_tof/shift.sdc"]
+
+# The flow's copies of the SRAM views state A_DOUT's limit as 0.064 pF; the
+# kit's files give 6.4e-14 in a library whose unit is the pF.
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+lib = { slow = "build/flow/sram/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib", typical = "build/flow/sram/RM_IHPSG13_1P_256x64_c2_bm_bist_typ_1p20V_25C.lib", fast = "build/flow/sram/RM_IHPSG13_1P_256x64_c2_bm_bist_fast_1p32V_m55C.lib" }
+
+[[macro]]
+name = "tof_partition"
+lef = "build/flow/tof_partition/views/tof_partition.lef"
+gds = "build/flow/tof_partition/results/ihp-sg13g2/tof_partition/base/6_final.gds"
+lib = { slow = "build/flow/tof_partition/views/tof_partition_slow.lib", typical = "build/flow/tof_partition/views/tof_partition_typ.lib", fast = "build/flow/tof_partition/views/tof_partition_fast.lib" }
+
+[files]
+synth = "build/flow/crowberry_tof/results/ihp-sg13g2/crowberry_tof/base/1_2_yosys.v"
+odb = "build/flow/crowberry_tof/results/ihp-sg13g2/crowberry_tof/base/6_final.odb"
+gds = "build/flow/crowberry_tof/results/ihp-sg13g2/crowberry_tof/base/6_final.gds"
+
+# hclk crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["*request_q", "*acknowledge_q"]
+reason = "four-phase request and acknowledge between the AHB slave and the config bridge, each a level into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["*held_address*", "*held_write*", "*held_data*", "*read_data_q*"]
+reason = "held address, data, direction and read data, stable from before the request rises until after the acknowledge is seen"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_n"]
+to = ["*core_state*"]
+modes = ["func"]
+reason = "the state of rst_n brought into hclk for the slave"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "asynchronous assertion, released by a reset synchronizer in each core domain"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "in scan the resets follow the port through the test bypass"
+
+# Top scan wiring through the partitions and the partitions' own chains
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_out*"]
+stage = "layout"
+reason = "the flow swaps every flop for its scan twin and stitches the chains after placement"
