@@ -248,6 +248,9 @@ Where requests meet
      - Dropped exactly as stated above; a transfer at the accept's own edge frees its slot in time.
    * - ``ro_ready`` low at an event boundary
      - The next header waits on ``ro_data`` with ``ro_valid`` high; nothing is lost or repeated.
+   * - read of DROPPED or EVENTS in traffic
+     - The count as it stood at one moment between shortly before the address phase and
+       the end of the data phase.
    * - AHB access while ``rst_n`` is low
      - ERROR, no effect.
    * - ``rst_n`` during an AHB access
