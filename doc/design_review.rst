@@ -102,6 +102,7 @@ described in the verification section of the specification and recorded in
        arrival of its clock at the port registers, and the tree matches the
        divided clocks to clk_fast there within the 0.5 ns crossing skew.
      - flat timing of the east registers' clock arrival against clk_fast
+       (not built yet)
    * - S2
      - ``hresetn`` during a configuration write could clear the held address
        and data bits unevenly while the clk_fast side still sampled the
@@ -110,7 +111,9 @@ described in the verification section of the specification and recorded in
      - The held address, data, direction and read data have no reset and
        change only when a new access starts.
      - ``reset_min`` (a reset in each cycle of a transfer, checked by
-       read-back); the netlist check of the held registers' resets
+       read-back). RTL simulation clears all bits at once, so it cannot show
+       the uneven clear; a netlist check that the held registers have no
+       reset is not built yet
    * - S3
      - The pairwise merge rule let one duplicate remove two real protons, and
        gave no answer on equal quality.

@@ -166,7 +166,7 @@ first (``partition_0`` words 0 to 5, then ``partition_1`` and so on).
    * - 7:0
      - number of the named crossing, modulo 256
    * - 15:8
-     - event number, counting accepted events since ``rst_n``, modulo 256
+     - event number, counting accepted events since ``rst_n`` from 0, modulo 256
    * - 23:16
      - accepts dropped since the previous accepted one, saturating at 255
    * - 24
@@ -558,6 +558,43 @@ Clock gates are ``sg13g2_slgcp_1`` behind the ``clock_gate`` wrapper, with
 ``scan_en`` on the test enable. The shape, gain and offset tables, the
 assignment search and the event word registers are gated. Scan ports stand in
 the RTL, with outputs tied low until the chains are stitched.
+
+Partition port budgets
+~~~~~~~~~~~~~~~~~~~~~~
+
+The partition's port delays count from the mean clock arrival at its
+registers, like the top's. The top's side of a partition port is a column
+register, up to 1.3 mm of buffered wire and the 0.5 ns skew allowance, about
+1.9 ns on clk_fast at the slow corner. Giving the top 60% of each period
+leaves the partition 40%, which is ample against a register beside the pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - delay (ns)
+   * - ``hit_data``, ``bx_strobe`` (in)
+     - clk_fast
+     - 3.0 (the top's 2.5 plus the west strip's buffer and wire)
+   * - ``cfg_`` inputs, ``rst_fast_n``, ``scan_in``
+     - clk_fast
+     - 3.74
+   * - ``cfg_rdata``, ``status_``, ``scan_out``
+     - clk_fast
+     - 3.74
+   * - ``crossing_number``, ``evt_`` inputs, ``rst_half_n``
+     - clk_half
+     - 7.49
+   * - ``cand_data``, ``evt_word``
+     - clk_half
+     - 7.49
+   * - every port in shift
+     - the 40 ns scan clock
+     - 10.0
+
+Drivers are ``sg13g2_buf_8`` on the clock ports and ``sg13g2_buf_2`` elsewhere,
+and every output drives 15 fF, as at the top.
 
 Floorplan
 ---------

@@ -1,0 +1,84 @@
+Runs
+====
+
+Each row is one implementation run. Slack is at the slow corner (1.08 V,
+125 C) with the specification's uncertainty, 5% derates and scan flops in;
+hold is the worse of the slow and fast corners. Placement figures use
+estimated wire parasitics and ideal clocks; after the clock tree, clocks are
+propagated. Overflow and DRC need global and detailed routing, which no run
+has reached yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - commit
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - hold WNS (ns)
+     - overflow
+     - DRC
+     - cell area (um2), utilization
+     - record
+   * - P1
+     - tof_partition, SCORERS 8
+     - bf1c671 with the flow of 8729dae in progress
+     - clock tree
+     - -1.261
+     - not kept
+     - not kept
+     - not run
+     - not run
+     - 43,737 cells, 70.7% at placement
+     - first synthesis
+   * - P3
+     - tof_partition, SCORERS 4
+     - 8729dae
+     - placement
+     - -0.699
+     - -0.972
+     - -0.598 (before repair)
+     - not run
+     - not run
+     - 527,756, 61.1%
+     - partition placement
+   * - P3
+     - tof_partition, SCORERS 4
+     - 8729dae
+     - clock tree and repair
+     - -0.010
+     - -0.010
+     - +0.047
+     - not run
+     - not run
+     - 587,073, 68.0%
+     - partition placement
+   * - T0
+     - crowberry_tof, density 0.50
+     - working tree before 8729dae
+     - placement
+     - -4.8 (clk_half)
+     - not kept
+     - not kept
+     - not run
+     - not run
+     - not kept
+     - top placement
+   * - T1
+     - crowberry_tof, density 0.72
+     - 8729dae
+     - placement
+     - -5.708 (scan ports); clk_fast +0.81
+     - -72.0
+     - +0.028
+     - not run
+     - not run
+     - 300,909 (top cells), 25,702 cells
+     - top placement
+
+Runs at 8729dae timed clk_half and clk_bx with a 50% duty cycle. From
+0fdc04e they are timed as the clk_fast pulses that the clock gates make,
+which moves no setup or hold check between rising edges; these runs were not
+repeated since.

@@ -12,7 +12,7 @@ hardened partition `tof_partition` and the top `crowberry_tof`.
 
 <img src="runs/images/crowberry_tof_place_small.png" alt="crowberry_tof placed" width="240">
 
-The top placed on an abstract of the placed partition (run T1 in `runs/`).
+The top placed on an abstract of the placed partition (run T1, commit 8729dae, in `runs/`).
 
 ## Status
 
@@ -30,14 +30,14 @@ and below.
 | top setup at placement, slow corner | within 5% | +0.81 (clk_fast), +0.82 (clk_half), +3.48 (clk_bx), +3.63 (hclk) ns; -5.71 ns on the scan ports | T1, 8729dae |
 | hold after repair, partition | 0 ns | +0.091 slow, +0.047 fast | P3, 8729dae |
 | partition utilization at placement | 52% | 61.1% (open) | P3, 8729dae |
-| partition cells, first synthesis | 17,000 planned, 34,000 ceiling | 21,118 (generic mapping), 33,455 (flow synthesis) at SCORERS 4 | S1 |
-| top cells, first synthesis | 14,000 planned, 28,000 ceiling | 15,589 (generic mapping) | S1 |
-| crossing_cycles | at most 4 | 4 | bench workload, 8729dae |
-| event_cycles | at most 25 | 25 | bench workload, 8729dae |
-| latency_bx | at most 10 | 9 | bench workload, 8729dae |
-| lost_hits | 0 | 0 | bench workload, 8729dae |
-| mutants caught, partition | 26 of 30, 14 of 20 control | 24 of 30 (open) | CI, 8729dae |
-| mutants caught, top | 26 of 30, 14 of 20 control | 25 of 30, 13 of 20 (open) | CI, 8729dae |
+| partition cells, first synthesis | 17,000 planned, 34,000 ceiling | 21,118 (generic mapping), 33,455 (flow synthesis) at SCORERS 4 | first synthesis record, 973b789 |
+| top cells, first synthesis | 14,000 planned, 28,000 ceiling | 15,589 (generic mapping) | first synthesis record, bf1c671 |
+| crossing_cycles | at most 4 | 4 | bench workload, 9bfc9ff |
+| event_cycles | at most 25 | 25 | bench workload, 9bfc9ff |
+| latency_bx | at most 10 | 9 | bench workload, 9bfc9ff |
+| lost_hits | 0 | 0 | bench workload, 9bfc9ff |
+| mutants caught, partition | 26 of 30, 14 of 20 control | 25 of 30 (open), 20 of 20 | CI, 9bfc9ff |
+| mutants caught, top | 26 of 30, 14 of 20 control | 28 of 30, 16 of 20 | CI, 9bfc9ff |
 | skew, insertion, IR drop, DRC, LVS | specification | not run | |
 
 Open items:
@@ -47,7 +47,9 @@ Open items:
 - The top's own flops are not yet scan-replaced or stitched, so the top chains
   do not start and end on hclk registers, and the eight scan port paths miss
   the 6 ns hclk crossing bound by up to 5.7 ns at placement.
-- Mutant scores are below the bars at both levels (see `signoff/pending`).
+- The partition's mutant score is 25 of 30 against 26. The five survivors
+  change no output that a port shows, and stand in `signoff/pending` with
+  their reasons.
 - Routing, GDS, views of the routed partition, full sign-off, flat timing,
   the two hand-off reports, the scan shift and four-state simulations, and
   coverage are not built yet.
