@@ -113,8 +113,9 @@ one to DROPPED and to the dropped count of the next accepted event's header.
 A word is transferred at a clk_half edge where ``ro_valid`` and ``ro_ready``
 are both high. Events leave in the order of their accepts, each as 25
 consecutive words: the header, then the six words of ``partition_0``, and so
-on to ``partition_3``. While ``ro_ready`` is high and an event is held, a word
-is transferred at every clk_half edge, across event boundaries too. While
+on to ``partition_3``. While ``ro_ready`` is high, a word is transferred at every
+clk_half edge from 8 clk_half cycles after an event's accept until its last
+word, so events that are held back to back leave no gap between them. While
 ``ro_valid`` is high and ``ro_ready`` is low, ``ro_data`` holds. With the
 readout idle, the header of an accepted event is valid on ``ro_data`` at most
 8 clk_half cycles after the edge that sampled its accept. ``ro_valid`` is low

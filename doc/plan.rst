@@ -518,6 +518,9 @@ Minimum lengths
   ERROR. Its synchronizer needs the reset across two hclk edges after one
   whole period, 3 x 20 ns = 60 ns, and 16 clk_fast cycles leave a margin over
   that.
+  A shorter pulse that the hclk synchronizer misses leaves an access that was
+  waiting on the old handshake waiting for good, because the bridge serves
+  a request only after it has seen it low since its reset.
 * ``hresetn``: 4 hclk cycles (80 ns). While it is asserted the request is low,
   and the clk_fast side must see that and drop its acknowledge before the
   slave can start anew: two synchronizer stages and one cycle of the bridge
