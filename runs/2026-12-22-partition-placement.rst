@@ -1,5 +1,5 @@
-Partition placement (P1, P3)
-============================
+Partition placement (P1, P3, P4)
+================================
 
 P1 took ``tof_partition`` at ``SCORERS`` = 8 through the clock tree on the
 first outline of 1,660 by 730 um. It placed 43,737 cells at 70.7%
@@ -43,10 +43,36 @@ overflow, with Metal2 and Metal3 at 68% and Metal4 and Metal5 near 25%.
      - -1.261 ns
      - -0.010 ns
 
-Open: utilization stays above the 52% target on the first outline, and the
-setup slack at placement (-0.699 ns) is outside the 5% the plan asks for,
-although the tree and repair recover it. The read-back path would gain
-margin from a register stage in ``walk_correction``. Not measured: register
+P4 (commit 674aeb5) registers the selected table entry inside
+``walk_correction`` and makes the final select of the read data after that
+register, so ``cfg_rdata`` still holds a read's data from C+2. The placed
+partition then meets setup at the slow corner:
+
+.. code-block:: text
+
+   Stage 3_place: 36060 cells (7436 buffers and inverters), cell area 528518 um2
+   Core 1210920 um2, macros with halos 347004 um2, utilization 61.2%
+   slow: setup WNS 0.471 TNS 0.000, hold WNS -0.616
+   fast: setup WNS 1.580 TNS 0.000, hold WNS -0.254
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure at placement
+     - P3
+     - P4
+   * - slow setup WNS
+     - -0.699 ns
+     - +0.471 ns
+   * - failing endpoints
+     - 4
+     - 0
+   * - utilization
+     - 61.1%
+     - 61.2%
+
+Open: utilization stays above the 52% target on the first outline. Hold at
+placement is before repair, which the clock-tree stage does. Not measured: register
 skew inside the partition (``report_clock_skew`` gave 1.2 to 1.4 ns because it
 counts the clock gates' pins). The picture ``runs/images/tof_partition_place.png``
 comes from a database with the same inputs and figures as P3 at placement.

@@ -55,6 +55,17 @@ has reached yet.
      - not run
      - 587,073, 68.0%
      - partition placement
+   * - P4
+     - tof_partition, SCORERS 4
+     - 674aeb5
+     - placement
+     - +0.471
+     - 0.000
+     - -0.616 (before repair)
+     - not run
+     - not run
+     - 528,518, 61.2%
+     - partition placement
    * - T0
      - crowberry_tof, density 0.50
      - working tree before 8729dae
