@@ -54,6 +54,9 @@ partition then meets setup at the slow corner:
    Core 1210920 um2, macros with halos 347004 um2, utilization 61.2%
    slow: setup WNS 0.471 TNS 0.000, hold WNS -0.616
    fast: setup WNS 1.580 TNS 0.000, hold WNS -0.254
+   Stage 4_cts: 37668 cells (8612 buffers and inverters), cell area 586672 um2
+   slow: setup WNS 0.052 TNS 0.000, hold WNS 0.099
+   fast: setup WNS 1.488 TNS 0.000, hold WNS 0.046
 
 .. list-table::
    :header-rows: 1

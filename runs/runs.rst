@@ -66,6 +66,17 @@ has reached yet.
      - not run
      - 528,518, 61.2%
      - partition placement
+   * - P4
+     - tof_partition, SCORERS 4
+     - 674aeb5
+     - clock tree and repair
+     - +0.052
+     - 0.000
+     - +0.046
+     - not run
+     - not run
+     - 586,672, 67.9%
+     - partition placement
    * - T0
      - crowberry_tof, density 0.50
      - working tree before 8729dae

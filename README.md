@@ -25,10 +25,10 @@ and below.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| clk_fast period, slow corner, partition | 6.2375 ns | setup WNS -0.010 ns after the clock tree | P3, 8729dae |
+| clk_fast period, slow corner, partition | 6.2375 ns | setup WNS +0.052 ns after the clock tree and repair | P4, 674aeb5 |
 | partition setup at placement, slow corner | within 5% of the period | +0.471 ns | P4, 674aeb5 |
 | top setup at placement, slow corner | within 5% | +0.81 (clk_fast), +0.82 (clk_half), +3.48 (clk_bx), +3.63 (hclk) ns; -5.71 ns on the scan ports | T1, 8729dae |
-| hold after repair, partition | 0 ns | +0.091 slow, +0.047 fast | P3, 8729dae |
+| hold after repair, partition | 0 ns | +0.099 slow, +0.046 fast | P4, 674aeb5 |
 | partition utilization at placement | 52% | 61.2% (open) | P4, 674aeb5 |
 | partition cells, first synthesis | 17,000 planned, 34,000 ceiling | 21,118 (generic mapping), 33,455 (flow synthesis) at SCORERS 4 | first synthesis record, 973b789 |
 | top cells, first synthesis | 14,000 planned, 28,000 ceiling | 15,589 (generic mapping) | first synthesis record, bf1c671 |
