@@ -710,3 +710,36 @@ clk_bx cycle, every event word and every AHB response against the model, and
 has a watchdog. Its runs are listed with the design review
 table. The workload run prints the figures
 ``crossing_cycles``, ``event_cycles``, ``latency_bx`` and ``lost_hits``.
+
+.. list-table:: Testbench runs
+   :header-rows: 1
+
+   * - run
+     - what it drives and checks
+   * - ``workload``
+     - eight hits per partition every crossing, an accept every 13 crossings, ``ro_ready`` high;
+       prints the four figures
+   * - ``resets``
+     - each reset alone in mid-traffic, then a write and a read in the first cycle after it ends
+   * - ``reset_min``
+     - both resets at their minimum length, alone and together, in each hclk cycle of a transfer,
+       from random traffic and tables, checked by read-back
+   * - ``stall``
+     - ``ro_ready`` throttled and held low with accept bursts at L = 2 and L = 255
+   * - ``unwritten``
+     - accepts naming crossings before crossing 0, from power-up and after ``rst_n``
+   * - ``occupancy``
+     - (3,1,1,1), (8,0,0,0), four double-occupied trains and random split trains
+   * - ``strobe``
+     - every release phase of ``rst_n`` against the strobe, strobe errors and their clear
+   * - ``tables``
+     - every table entry and channel written and used, unmapped addresses, writes in traffic
+   * - ``merge``
+     - boundary duplicates, equal quality, one proton near two, cut before merge, negative times
+   * - ``overflow``
+     - accept bursts with ``ro_ready`` high and low, header count saturation, counter reads
+   * - ``random``
+     - random traffic, configuration, bad transfers and both resets
+
+Every run checks the exact clk_bx cycle of every primitive. ``SCORERS`` is
+taken from the package, so the runs test the value that is built (4).
