@@ -43,13 +43,16 @@ early-top: $(TOP_RESULTS)/1_2_yosys.v
 $(TOP_RESULTS)/1_2_yosys.v:
 	$(MAKE) top-synth
 
-# Both levels from the synthesized netlist to GDS, the sign-off command on
-# each (the partition first, since the top's levels check reads its run), and
-# the project's own checks. Each step runs to its end.
+# Both levels from the synthesized netlist to GDS, each level's repair on its
+# extracted parasitics, the sign-off command on each (the partition first,
+# since the top's levels check reads its run), and the project's own checks.
+# Each step runs to its end.
 signoff:
 	$(MAKE) partition-finish
+	$(MAKE) partition-eco
 	$(MAKE) partition-views
 	$(MAKE) top-finish
+	$(MAKE) top-eco
 	$(MAKE) handoff
 	status=0; \
 	$(SIGNOFF) run signoff/tof_partition.toml -j $(JOBS) || status=1; \

@@ -745,6 +745,31 @@ within 50 ps. The tree builder's own latency balancing is switched off,
 because across the divided clocks it strung over a hundred delay buffers and
 left clk_half 5 ns behind clk_fast (see the run records).
 
+In shift the host mux puts clk_fast on the hclk registers, so the hclk
+tree's root is delayed until they see clk_fast when the column's clk_fast
+registers do. Both arrivals are taken through the mux's clk_fast input. The
+strobe error flag stays on the main tree, and hold repair delays its inputs
+from the early branch.
+
+The trims match each partition's two clock pins on estimated parasitics. After
+routing they were up to 0.16 ns apart (run T7), so the partition's flow
+repairs hold between clk_fast and clk_half with 0.25 ns of uncertainty in
+place of 0.05 ns.
+
+Parasitics and the last repair
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sign-off command reads one extraction at every corner, with its
+capacitance scaled by 1.12 at the slow corner and 0.88 at the fast one, and
+extraction gives the vias the technology LEF's resistance. The flow's
+estimates take both at the top. The partition's timing views are written from
+its extraction at each corner's scale. After routing, the top is repaired
+once more on its own extraction, read at those scales: the shift-mode hold
+misses are listed in shift, and in func their endpoints get delay cells, then
+slew, capacitance, setup and hold are repaired, the new and resized cells are
+legalized with every other cell fixed, and the changed nets are routed again.
+Port nets and their buffers are left as routed.
+
 .. list-table::
    :header-rows: 1
 

@@ -14,9 +14,11 @@ TOP_FLOW = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/crowberry_tof/config.mk \
            WORK_HOME=$(CURDIR)/build/flow/crowberry_tof $(FLOW_ARGS)
 
 PARTITION_RESULTS = build/flow/tof_partition/results/ihp-sg13g2/tof_partition/base
+PARTITION_FINAL = build/flow/tof_partition/results/ihp-sg13g2/tof_partition/eco
 PARTITION_VIEWS = build/flow/tof_partition/views
-PARTITION_VIEW_SOURCE ?= 6_final
+PARTITION_VIEW_DB ?= $(PARTITION_FINAL)/6_final.odb
 TOP_RESULTS = build/flow/crowberry_tof/results/ihp-sg13g2/crowberry_tof/base
+ECO_RESULTS = build/flow/crowberry_tof/results/ihp-sg13g2/crowberry_tof/eco
 
 .PHONY: $(addprefix partition-,$(FLOW_STAGES)) $(addprefix top-,$(FLOW_STAGES))
 .PHONY: partition-check-selftest partition-views partition-check partition-report partition-global-place top-check top-report
@@ -56,10 +58,10 @@ partition-global-place: $(SRAM_VIEWS)
 # per corner, each written in a session of its own.
 partition-views: $(PARTITION_VIEWS)/tof_partition.lef
 
-$(PARTITION_VIEWS)/tof_partition.lef: $(PARTITION_RESULTS)/$(PARTITION_VIEW_SOURCE).odb $(SRAM_VIEWS)
+$(PARTITION_VIEWS)/tof_partition.lef: $(PARTITION_VIEW_DB) $(SRAM_VIEWS)
 	mkdir -p $(PARTITION_VIEWS)
 	for corner in slow typ fast; do \
-	  VIEW_LEVEL=tof_partition VIEW_CORNER=$$corner VIEW_SOURCE=$(PARTITION_RESULTS)/$(PARTITION_VIEW_SOURCE).odb \
+	  VIEW_LEVEL=tof_partition VIEW_CORNER=$$corner VIEW_SOURCE=$(PARTITION_VIEW_DB) \
 	  VIEW_DIR=$(PARTITION_VIEWS) openroad -no_init -threads $(NUM_CORES) -exit \
 	    flow/scripts/block_views.tcl > $(PARTITION_VIEWS)/$$corner.log 2>&1 || exit 1; \
 	done
@@ -67,6 +69,46 @@ $(PARTITION_VIEWS)/tof_partition.lef: $(PARTITION_RESULTS)/$(PARTITION_VIEW_SOUR
 $(addprefix top-,$(FLOW_STAGES)): top-%: $(PARTITION_VIEWS)/tof_partition.lef
 	$(call renew_sdc,$(TOP_RESULTS),constraints/crowberry_tof)
 	$(TOP_FLOW) $*
+
+# Repair of a routed level on extracted parasitics
+# Each pass lists the shift-mode hold misses, then repairs in func and routes
+# what changed. Two passes, a session of fill, and the result is finished as
+# the level's flow variant eco, whose views and GDS are the level's.
+# eco_pass: the flow, the routed database, the pass's file stem, the routing
+# violations it starts from, its result
+define eco_pass
+$(1) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=eco_shift_$(notdir $(3)) ECO_MODE=shift \
+  ECO_INPUT=$(2) ECO_SPEF=$(3).spef ECO_HOLD_LIST=$(3)_hold.txt
+$(1) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=eco_func_$(notdir $(3)) ECO_MODE=func \
+  ECO_INPUT=$(2) ECO_SPEF=$(3).spef ECO_HOLD_LIST=$(3)_hold.txt \
+  ECO_DRC_REPORT=$(4) ECO_DRC_OUTPUT=$(3)_drc.rpt ECO_OUTPUT=$(5)
+endef
+
+# eco_recipe: the flow, its routed results, the variant's results
+define eco_recipe
+rm -rf $(3) $(3)_work
+mkdir -p $(3) $(3)_work
+$(call eco_pass,$(1),$(CURDIR)/$(2)/6_final.odb,$(CURDIR)/$(3)_work/pass1,$(CURDIR)/$(subst /results/,/reports/,$(2))/5_route_drc.rpt,$(CURDIR)/$(3)_work/pass1.odb)
+$(call eco_pass,$(1),$(CURDIR)/$(3)_work/pass1.odb,$(CURDIR)/$(3)_work/pass2,$(CURDIR)/$(3)_work/pass1_drc.rpt,$(CURDIR)/$(3)_work/pass2.odb)
+$(1) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=eco_fill ECO_MODE=fill \
+  ECO_INPUT=$(CURDIR)/$(3)_work/pass2.odb ECO_OUTPUT=$(CURDIR)/$(3)/6_1_fill.odb
+cp $(2)/6_final.sdc $(3)/5_route.sdc
+cp $(2)/6_final.sdc $(3)/6_1_fill.sdc
+$(1) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds
+endef
+
+.PHONY: partition-eco top-eco
+partition-eco: $(PARTITION_FINAL)/6_final.gds
+top-eco: $(ECO_RESULTS)/6_final.gds
+
+$(PARTITION_FINAL)/6_final.gds: $(PARTITION_RESULTS)/6_final.odb flow/scripts/eco.tcl
+	$(call eco_recipe,$(PARTITION_FLOW),$(PARTITION_RESULTS),$(PARTITION_FINAL))
+
+$(ECO_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.odb flow/scripts/eco.tcl
+	$(call eco_recipe,$(TOP_FLOW),$(TOP_RESULTS),$(ECO_RESULTS))
+
+$(PARTITION_FINAL)/6_final.odb: $(PARTITION_FINAL)/6_final.gds
+$(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/6_final.gds
 
 # floorplan and scan targets of the placed design
 partition-check: $(PARTITION_RESULTS)/3_place.odb
@@ -110,15 +152,15 @@ partition-check-selftest: $(PARTITION_RESULTS)/3_place.odb
 # corner a session.
 HANDOFF = build/handoff
 .PHONY: handoff
-handoff: $(PARTITION_VIEWS)/tof_partition.lef $(TOP_RESULTS)/6_final.odb
+handoff: $(PARTITION_VIEWS)/tof_partition.lef $(PARTITION_FINAL)/6_final.gds $(ECO_RESULTS)/6_final.gds
 	mkdir -p $(HANDOFF)/tof_partition $(HANDOFF)/crowberry_tof
 	cp $(PARTITION_VIEWS)/tof_partition.lef $(PARTITION_VIEWS)/tof_partition_*.lib $(HANDOFF)/tof_partition/
 	for kind in gds v spef sdc; do \
-	  cp $(PARTITION_RESULTS)/6_final.$$kind $(HANDOFF)/tof_partition/tof_partition.$$kind || exit 1; \
-	  cp $(TOP_RESULTS)/6_final.$$kind $(HANDOFF)/crowberry_tof/crowberry_tof.$$kind || exit 1; \
+	  cp $(PARTITION_FINAL)/6_final.$$kind $(HANDOFF)/tof_partition/tof_partition.$$kind || exit 1; \
+	  cp $(ECO_RESULTS)/6_final.$$kind $(HANDOFF)/crowberry_tof/crowberry_tof.$$kind || exit 1; \
 	done
 	for corner in slow typ fast; do \
-	  VIEW_LEVEL=crowberry_tof VIEW_CORNER=$$corner VIEW_SOURCE=$(TOP_RESULTS)/6_final.odb \
+	  VIEW_LEVEL=crowberry_tof VIEW_CORNER=$$corner VIEW_SOURCE=$(ECO_RESULTS)/6_final.odb \
 	  VIEW_DIR=$(HANDOFF)/crowberry_tof openroad -no_init -threads $(NUM_CORES) -exit \
 	    flow/scripts/block_views.tcl > $(HANDOFF)/crowberry_tof/$$corner.log 2>&1 || exit 1; \
 	done
@@ -131,8 +173,8 @@ $(TOP_RESULTS)/6_final.odb:
 
 # Layout pictures for runs/images, from the pictures that the flow's final
 # report draws of each level
-PARTITION_REPORTS = build/flow/tof_partition/reports/ihp-sg13g2/tof_partition/base
-TOP_REPORTS = build/flow/crowberry_tof/reports/ihp-sg13g2/crowberry_tof/base
+PARTITION_REPORTS = build/flow/tof_partition/reports/ihp-sg13g2/tof_partition/eco
+TOP_REPORTS = build/flow/crowberry_tof/reports/ihp-sg13g2/crowberry_tof/eco
 .PHONY: pictures
 pictures:
 	convert $(PARTITION_REPORTS)/final_all.webp.png -resize 900x -colors 128 PNG8:runs/images/tof_partition_final.png

@@ -46,7 +46,7 @@ step xcheck-selftest make xcheck-selftest
 # constraints before routing: the partition on its placed database, the top
 # on its synthesized netlist, which reads the placed partition's views
 step early-partition make early-partition JOBS="$JOBS"
-step top-synth make top-synth NUM_CORES="$JOBS" PARTITION_VIEW_SOURCE=3_place
+step top-synth make top-synth NUM_CORES="$JOBS" PARTITION_VIEW_DB="$placed"
 step early-top make early-top JOBS="$JOBS"
 
 echo "failed steps: ${failures[*]:-none}"

@@ -22,13 +22,13 @@ lib = { slow = "build/flow/sram/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.
 [[macro]]
 name = "tof_partition"
 lef = "build/flow/tof_partition/views/tof_partition.lef"
-gds = "build/flow/tof_partition/results/ihp-sg13g2/tof_partition/base/6_final.gds"
+gds = "build/flow/tof_partition/results/ihp-sg13g2/tof_partition/eco/6_final.gds"
 lib = { slow = "build/flow/tof_partition/views/tof_partition_slow.lib", typical = "build/flow/tof_partition/views/tof_partition_typ.lib", fast = "build/flow/tof_partition/views/tof_partition_fast.lib" }
 
 [files]
 synth = "build/flow/crowberry_tof/results/ihp-sg13g2/crowberry_tof/base/1_2_yosys.v"
-odb = "build/flow/crowberry_tof/results/ihp-sg13g2/crowberry_tof/base/6_final.odb"
-gds = "build/flow/crowberry_tof/results/ihp-sg13g2/crowberry_tof/base/6_final.gds"
+odb = "build/flow/crowberry_tof/results/ihp-sg13g2/crowberry_tof/eco/6_final.odb"
+gds = "build/flow/crowberry_tof/results/ihp-sg13g2/crowberry_tof/eco/6_final.gds"
 
 # hclk crossings
 [[crossing]]
@@ -75,8 +75,8 @@ reason = "one lockup latch per top chain after its hclk registers holds each shi
 
 # Early branch of clk_fast
 [[timing.offset]]
-name = ["divider.start_q*", "divider.running_q*", "divider.half_q*", "divider.bx_q*", "divider.strobe_error*"]
-reason = "the counter, its start flop and the strobe compare are clocked from the early branch that also feeds the two clock gates, about 3 ns before the main tree; in shift the resets reach them from rst_n through the test bypass, which makes them port registers"
+name = ["divider.start_q*", "divider.running_q*", "divider.half_q*", "divider.bx_q*"]
+reason = "the counter and its start flop are clocked from the early branch that also feeds the two clock gates, about 3 ns before the main tree; in shift the resets reach them from rst_n through the test bypass, which makes them port registers"
 
 # Scan ports in func
 [[timing.port]]

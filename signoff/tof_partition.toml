@@ -21,8 +21,8 @@ lib = { slow = "build/flow/sram/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.
 
 [files]
 synth = "build/flow/tof_partition/results/ihp-sg13g2/tof_partition/base/1_2_yosys.v"
-odb = "build/flow/tof_partition/results/ihp-sg13g2/tof_partition/base/6_final.odb"
-gds = "build/flow/tof_partition/results/ihp-sg13g2/tof_partition/base/6_final.gds"
+odb = "build/flow/tof_partition/results/ihp-sg13g2/tof_partition/eco/6_final.odb"
+gds = "build/flow/tof_partition/results/ihp-sg13g2/tof_partition/eco/6_final.gds"
 
 # Scan flops and chains are made by the flow after synthesis.
 [[inserted]]

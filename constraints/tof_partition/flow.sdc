@@ -10,3 +10,10 @@ source constraints/tof_partition/ports.sdc
 # shift cycle, so its tree only has to meet one clk_fast period here.
 set_input_delay {*}$fast -max 0.5 [get_ports scan_en]
 set_input_delay {*}$fast -min 0.0 [get_ports scan_en]
+
+# At the top, a partition's clk_fast and clk_half pins were up to 0.16 ns
+# apart after routing (run T7, slow corner) and 0.12 ns at the fast corner,
+# and hold inside the partition between the two clocks missed by 0.064 ns in
+# flat timing. Hold between them is repaired here for that much pin skew.
+set_clock_uncertainty -hold 0.25 -from [get_clocks clk_half] -to [get_clocks clk_fast]
+set_clock_uncertainty -hold 0.25 -from [get_clocks clk_fast] -to [get_clocks clk_half]

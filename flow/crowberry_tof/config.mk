@@ -21,7 +21,7 @@ export PLATFORM_TCL = $(FLOW_SCRIPTS)/strict_sdc.tcl
 # Partition views: the abstract of the placed partition, one Liberty per corner
 PARTITION_VIEWS = $(PROJECT_DIR)/build/flow/tof_partition/views
 export ADDITIONAL_LEFS = $(PARTITION_VIEWS)/tof_partition.lef
-export ADDITIONAL_GDS = $(PROJECT_DIR)/build/flow/tof_partition/results/ihp-sg13g2/tof_partition/base/6_final.gds
+export ADDITIONAL_GDS = $(PROJECT_DIR)/build/flow/tof_partition/results/ihp-sg13g2/tof_partition/eco/6_final.gds
 export ADDITIONAL_LIBS = $(PARTITION_VIEWS)/tof_partition_slow.lib
 export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
                         $(PARTITION_VIEWS)/tof_partition_slow.lib
@@ -63,8 +63,9 @@ export IO_PLACER_V = Metal2
 # placement
 export PRE_IO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/top_pins.tcl
 # Neighbouring AHB pins at the closest pitch left Metal2 shorts at their
-# access (run T6), so pins stand two tracks apart.
-export PLACE_PINS_ARGS = -min_distance 2 -min_distance_in_tracks
+# access (run T6), and two tracks apart four spacing errors (run T7), so pins
+# stand three tracks apart.
+export PLACE_PINS_ARGS = -min_distance 3 -min_distance_in_tracks
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/top_scan_stitch.tcl
 export SCAN_CHAINS = 8
 # The column holds the top logic at a high density, so that the merge and
@@ -86,6 +87,13 @@ export CLOCK_TREE_TCL = $(FLOW_SCRIPTS)/top_clock_tree.tcl
 # -0.49 ns of setup (run T6), as the partition did before its margins.
 export SETUP_SLACK_MARGIN = 0.15
 export HOLD_SLACK_MARGIN = 0.1
+# Long column nets were 12% over their capacitance limit and diode pins 5%
+# over their slew limit once extracted (run T7).
+export CAP_MARGIN = 20
+export SLEW_MARGIN = 20
+# Estimates take sign-off's capacitance scale at each corner and the
+# technology LEF's via resistances.
+export LAYER_PARASITICS_FILE = $(FLOW_SCRIPTS)/layer_rc.tcl
 
 # routing and finish
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/top_antennas.tcl

@@ -30,10 +30,12 @@ if {[llength [get_cells -quiet -hierarchical -filter "ref_name =~ sg13g2_buf_*" 
   set_propagated_clock [all_clocks]
 }
 
-# A routed source has its extracted parasitics beside it.
+# A routed source has its extracted parasitics beside it, read at the
+# corner's capacitance scale as sign-off reads them.
 set spef [file rootname $::env(VIEW_SOURCE)].spef
 if {[file exists $spef]} {
-  read_spef $spef
+  source flow/scripts/parasitics.tcl
+  read_spef [corner_spef $spef $corner]
 } else {
   estimate_parasitics -placement
 }

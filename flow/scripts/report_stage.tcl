@@ -44,13 +44,8 @@ set free [expr {$core_area - $blocked}]
 puts [format "Stage %s: %d cells (%d buffers and inverters), cell area %.0f um2" $stage $cells $buffers $cell_area]
 puts [format "Core %.0f um2, macros with halos %.0f um2, utilization %.1f%%" $core_area $blocked [expr {100 * $cell_area / $free}]]
 
-foreach name $::env(CORNERS) {
-  set scene [sta::find_scene $name]
-  puts [format "%s: setup WNS %.3f TNS %.3f, hold WNS %.3f" $name \
-    [sta::time_sta_ui [sta::worst_slack_scene $scene max]] \
-    [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]] \
-    [sta::time_sta_ui [sta::worst_slack_scene $scene min]]]
-}
+source $::env(FLOW_SCRIPTS)/corner_slack.tcl
+corner_slack
 report_tns
 report_wns
 report_worst_slack -min

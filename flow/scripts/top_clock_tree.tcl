@@ -74,22 +74,23 @@ foreach library $::env(SLOW_LIB_FILES) {
 if {[dict size $::internal] != 2} { utl::error FLW 996 "partition slow view not found in SLOW_LIB_FILES" }
 
 # Early branch
-# The counter, the start flop, the strobe error flag that compares them and
-# both clock gates move to a buffer of their own on the clk_fast port net,
-# beside them. The flag goes with them because its inputs are all on the
-# branch, which would otherwise need some 3 ns of hold delay into the main tree.
+# The counter, the start flop and both clock gates move to a buffer of their
+# own on the clk_fast port net, beside them. The strobe error flag stays on
+# the main tree with the registers that read it, and hold repair delays its
+# input from the branch (run T7 put it on the branch, which left it 3.3 ns
+# apart from the divided clocks' registers and 191 ps of clock slew).
 set port_net [[$block findBTerm clk_fast] getNet]
 set early {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![string match divider.* $name]} continue
-  if {[string match divider.strobe_column_q* $name]} continue
+  if {[string match divider.strobe_column_q* $name] || [string match divider.strobe_error* $name]} continue
   set clock [$inst findITerm CLK]
   if {$clock eq "NULL" || [$clock getNet] eq "NULL"} continue
   lappend early $clock
 }
-if {[llength $early] != 7} {
-  utl::error FLW 997 "expected the divider's five flops and two gates, found [llength $early] clock pins"
+if {[llength $early] != 6} {
+  utl::error FLW 997 "expected the divider's four flops and two gates, found [llength $early] clock pins"
 }
 set x 0
 set y 0
@@ -99,7 +100,7 @@ foreach term $early {
   incr y $iy
 }
 set branch [odb::dbInst_create $block $branch_master clkbuf_divider_early]
-$branch setLocation [expr {$x / 7}] [expr {$y / 7}]
+$branch setLocation [expr {$x / [llength $early]}] [expr {$y / [llength $early]}]
 $branch setPlacementStatus PLACED
 set branch_net [odb::dbNet_create $block clknet_divider_early]
 $branch_net setSigType CLOCK
@@ -279,6 +280,9 @@ foreach partition [$block getInsts] {
 # clk_fast registers, far outside the port-register window of a shift cycle.
 # The tree's root is delayed until the two arrive together. In func hclk is
 # asynchronous to the block, and its port budgets follow the mean arrival.
+# Both arrivals are taken with test_mode set, through the mux's clk_fast
+# input. Run T7 measured the hclk side from the hclk port and put 1.4 ns too
+# much delay on the tree.
 set host_mux [get_cells -hierarchical -filter "ref_name == sg13g2_mux2_2" *host_mux*]
 set host_net [[[$block findInst [get_full_name $host_mux]] findITerm X] getNet]
 set host_root ""
@@ -288,6 +292,8 @@ foreach term [clock_loads $host_net] {
 if {$host_root eq ""} { utl::error FLW 999 "no tree root on the hclk mux output" }
 set host_registers [tree_sinks [[[$host_root getInst] findITerm X] getNet]]
 set fast_registers [tree_sinks [[[$block findInst clkbuf_root_clk_fast] findITerm X] getNet]]
+set_case_analysis 1 [get_ports test_mode]
+unset_disable_timing -from A1 -to X $host_mux
 estimate_parasitics -placement
 set target [mean [lmap pin $fast_registers {arrival $pin}]]
 set short [expr {$target - [mean [lmap pin $host_registers {arrival $pin}]]}]
@@ -300,3 +306,5 @@ while {$short > 0.1 && $inserted < 60} {
   set short [expr {$target - [mean [lmap pin $host_registers {arrival $pin}]]}]
 }
 puts [format "hclk tree: %d delay buffers, %.3f ns before the clk_fast registers" $inserted $short]
+set_disable_timing -from A1 -to X $host_mux
+set_case_analysis 0 [get_ports test_mode]

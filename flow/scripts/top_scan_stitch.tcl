@@ -83,7 +83,7 @@ foreach inst $host_flops {
     lappend end_pool $inst
   }
 }
-if {[llength $end_pool] < 2 * $chain_count} {
+if {[llength $end_pool] < 3 * $chain_count} {
   utl::error FLW 971 "only [llength $end_pool] hclk registers for $chain_count chains"
 }
 
@@ -97,6 +97,14 @@ for {set index 0} {$index < $chain_count} {incr index} {
   }
   lappend heads [take_nearest end_pool [pin_center $scan_in]]
   lappend tails [take_nearest end_pool [pin_center $scan_out]]
+}
+
+# The last hclk register of each chain drives the lockup latch as well as
+# the next register, so it must not be a synchronizer stage either (run T7
+# ended chain 0's hclk part on the first stage of the rst_n synchronizer).
+set lasts {}
+foreach head $heads {
+  lappend lasts [take_nearest end_pool [scan_center $head]]
 }
 lappend host_rest {*}$end_pool
 
@@ -168,7 +176,7 @@ for {set index 0} {$index < $chain_count} {incr index} {
   # behind the port's buffer.
   set port_net [$chain_in getNet]
   $chain_in disconnect
-  set host_part [concat [list [lindex $heads $index]] [lindex $host_segments $index]]
+  set host_part [concat [list [lindex $heads $index]] [lindex $host_segments $index] [list [lindex $lasts $index]]]
   set previous $port_net
   foreach flop $host_part {
     [$flop findITerm SCD] connect $previous

@@ -10,7 +10,8 @@ FLAT_THREADS ?= 2
 # port nets unmatched (134 loaded drivers, run T7).
 FLAT_TOP_NETLIST ?= build/signoff/crowberry_tof/layout/final.v
 FLAT_TOP_SPEF ?= build/signoff/crowberry_tof/parasitics/CORNER.spef
-FLAT_TOP_ODB ?= $(TOP_RESULTS)/6_final.odb
+ECO_RESULTS ?= build/flow/crowberry_tof/results/ihp-sg13g2/crowberry_tof/eco
+FLAT_TOP_ODB ?= $(ECO_RESULTS)/6_final.odb
 FLAT_PARTITION_NETLIST ?= build/signoff/tof_partition/layout/final.v
 FLAT_PARTITION_SPEF ?= build/signoff/tof_partition/parasitics/CORNER.spef
 FLAT_SDC_DIR ?= constraints/crowberry_tof

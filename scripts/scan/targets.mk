@@ -4,12 +4,14 @@ SCAN_BUILD ?= build/scan
 XCHECK_BUILD ?= build/xcheck
 PARTITION_RESULTS ?= build/flow/tof_partition/results/ihp-sg13g2/tof_partition/base
 TOP_RESULTS ?= build/flow/crowberry_tof/results/ihp-sg13g2/crowberry_tof/base
+ECO_RESULTS ?= build/flow/crowberry_tof/results/ihp-sg13g2/crowberry_tof/eco
+PARTITION_FINAL ?= build/flow/tof_partition/results/ihp-sg13g2/tof_partition/eco
 
 # The netlists are written from these databases; a .v may stand in for either.
 # The flow's scan_chains.rpt of each level must agree with the traced chains
 # (set the report empty to skip that comparison).
-SCAN_PARTITION_DB ?= $(PARTITION_RESULTS)/6_final.odb
-SCAN_TOP_DB ?= $(TOP_RESULTS)/6_final.odb
+SCAN_PARTITION_DB ?= $(PARTITION_FINAL)/6_final.odb
+SCAN_TOP_DB ?= $(ECO_RESULTS)/6_final.odb
 SCAN_PARTITION_REPORT ?= build/flow/tof_partition/reports/ihp-sg13g2/tof_partition/base/scan_chains.rpt
 SCAN_TOP_REPORT ?= build/flow/crowberry_tof/reports/ihp-sg13g2/crowberry_tof/base/scan_chains.rpt
 
