@@ -745,9 +745,12 @@ within 50 ps. The tree builder's own latency balancing is switched off,
 because across the divided clocks it strung over a hundred delay buffers and
 left clk_half 5 ns behind clk_fast (see the run records).
 
-In shift the host mux puts clk_fast on the hclk registers, so the hclk
-tree's root is delayed until they see clk_fast when the column's clk_fast
-registers do. Both arrivals are taken through the mux's clk_fast input. The
+In shift the test muxes put clk_fast on every register. The test inputs of
+the clk_half and clk_bx muxes are taken from the early branch, so that in
+shift the column's divided-clock registers see clk_fast when its clk_fast
+registers do (the repair after routing makes this connection). The host mux
+puts clk_fast on the hclk registers, and the hclk tree's root is delayed
+until they see it when the column's clk_fast registers do. Both arrivals are taken through the mux's clk_fast input. The
 strobe error flag stays on the main tree, and hold repair delays its inputs
 from the early branch.
 
@@ -768,7 +771,11 @@ once more on its own extraction, read at those scales: the shift-mode hold
 misses are listed in shift, and in func their endpoints get delay cells, then
 slew, capacitance, setup and hold are repaired, the new and resized cells are
 legalized with every other cell fixed, and the changed nets are routed again.
-Port nets and their buffers are left as routed.
+Setup is repaired once more on placement estimates, because the resizer times
+the nets that it makes on wire-load models. The electrical repair lifts the
+case analysis of ``test_mode``, whose net the resizer would otherwise leave
+alone. Port nets and their buffers are left as routed. Three such passes run,
+since each pass's routing and antenna diodes can leave new misses.
 
 .. list-table::
    :header-rows: 1

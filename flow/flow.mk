@@ -72,8 +72,8 @@ $(addprefix top-,$(FLOW_STAGES)): top-%: $(PARTITION_VIEWS)/tof_partition.lef
 
 # Repair of a routed level on extracted parasitics
 # Each pass lists the shift-mode hold misses, then repairs in func and routes
-# what changed. Two passes, a session of fill, and the result is finished as
-# the level's flow variant eco, whose views and GDS are the level's.
+# what changed. Three passes, a session of fill, and the result is finished
+# as the level's flow variant eco, whose views and GDS are the level's.
 # eco_pass: the flow, the routed database, the pass's file stem, the routing
 # violations it starts from, its result
 define eco_pass
@@ -90,8 +90,9 @@ rm -rf $(3) $(3)_work
 mkdir -p $(3) $(3)_work
 $(call eco_pass,$(1),$(CURDIR)/$(2)/6_final.odb,$(CURDIR)/$(3)_work/pass1,$(CURDIR)/$(subst /results/,/reports/,$(2))/5_route_drc.rpt,$(CURDIR)/$(3)_work/pass1.odb)
 $(call eco_pass,$(1),$(CURDIR)/$(3)_work/pass1.odb,$(CURDIR)/$(3)_work/pass2,$(CURDIR)/$(3)_work/pass1_drc.rpt,$(CURDIR)/$(3)_work/pass2.odb)
+$(call eco_pass,$(1),$(CURDIR)/$(3)_work/pass2.odb,$(CURDIR)/$(3)_work/pass3,$(CURDIR)/$(3)_work/pass2_drc.rpt,$(CURDIR)/$(3)_work/pass3.odb)
 $(1) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=eco_fill ECO_MODE=fill \
-  ECO_INPUT=$(CURDIR)/$(3)_work/pass2.odb ECO_OUTPUT=$(CURDIR)/$(3)/6_1_fill.odb
+  ECO_INPUT=$(CURDIR)/$(3)_work/pass3.odb ECO_OUTPUT=$(CURDIR)/$(3)/6_1_fill.odb
 cp $(2)/6_final.sdc $(3)/5_route.sdc
 cp $(2)/6_final.sdc $(3)/6_1_fill.sdc
 $(1) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds

@@ -209,6 +209,28 @@ parasitics.
      - 4 (M2.b at the AHB pins)
      - 377,379 (top cells), 28,967 placed, column 38.6%
      - top clock and route
+   * - P10
+     - tof_partition, hold allowance for pin skew
+     - 9fe3e31 (flow), repair passes see the record
+     - GDS, repaired on extraction, full sign-off (OPEN: mutants)
+     - +0.085
+     - 0.000
+     - +0.033 (fast)
+     - 0
+     - 0
+     - 600,975, 63.8% after repair
+     - repair on extraction
+   * - T8
+     - crowberry_tof, on P10
+     - 9fe3e31 (flow), repair passes see the record
+     - GDS, repaired on extraction, full sign-off (OPEN: levels)
+     - +0.111
+     - 0.000
+     - +0.055 (func, fast); +0.081 (shift)
+     - 0
+     - 0
+     - 380,278 (top cells), 29,203 placed, column 38.8%
+     - repair on extraction
 
 Runs at 8729dae timed clk_half and clk_bx with a 50% duty cycle. From
 0fdc04e they are timed as the clk_fast pulses that the clock gates make,

@@ -5,7 +5,7 @@
 # shift, once extracted, and run P10 missed setup by 0.07 ns. A pass runs this
 # script twice on a routed database: in shift it extracts and lists the hold
 # misses, and in func it delays those endpoints, repairs the rest and routes
-# whatever changed. The flow makes two passes, since antenna diodes added in
+# whatever changed. The flow makes three passes, since antenna diodes added in
 # the first pass's routing can break a slew limit again (run P10, an SRAM
 # input at 0.91 ns against 0.60).
 
@@ -91,18 +91,18 @@ foreach net [$block getNets] {
   dict set before_net [$net getName] [net_pins $net]
 }
 
-# Port nets and their buffers stay as routed. A rerouted port net lost its
-# connection to the pin in detailed routing (DRT-0206, hrdata[18], on run
-# T7's database).
+# Port nets and their buffers stay as routed, but for test_mode, which has
+# no buffer at its port (below). A rerouted port net lost its connection to
+# the pin in detailed routing (DRT-0206, hrdata[18], on run T7's database).
 set port_held {}
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
-  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$bterm getName] eq "test_mode"} continue
   $net setDoNotTouch 1
   lappend port_held $net
   foreach term [$net getITerms] {
     set inst [$term getInst]
-    if {[[$inst getMaster] isBlock]} continue
+    if {![string match sg13g2_buf* [[$inst getMaster] getName]]} continue
     $inst setDoNotTouch 1
     lappend port_held $inst
   }
@@ -149,6 +149,37 @@ foreach line [split [read $report] \n] {
 close $report
 puts "Routing violations: nets [lsort -unique $rerouted] routed again, cells moved: $moved"
 
+# Test inputs of the divided clocks' muxes
+# In shift the muxes pass clk_fast from wherever the tree builder hung their
+# test inputs, deep in the clk_fast tree, and run T8's column registers of
+# clk_half and clk_bx took the clock 1.6 ns after its clk_fast registers,
+# which broke the shift-mode port-register window (2.07 ns against 1.2).
+# Both inputs move to the early branch, which is within 0.1 ns of the port.
+set early_net [$block findNet clknet_divider_early]
+if {$early_net ne "NULL"} {
+  foreach name {half_mux bx_mux} {
+    set mux [get_cells -hierarchical -filter "ref_name == sg13g2_mux2_2" *$name*]
+    set input [[$block findInst [get_full_name $mux]] findITerm A1]
+    if {[$input getNet] eq $early_net} continue
+    set old_net [$input getNet]
+    set old_name [$old_net getName]
+    $input disconnect
+    $input connect $early_net
+    lappend rerouted $old_name [$early_net getName]
+    set loads 0
+    foreach term [$old_net getITerms] { incr loads [$term isInputSignal] }
+    if {!$loads} {
+      foreach term [$old_net getITerms] {
+        if {[$term isOutputSignal] && [string match clkbuf* [[$term getInst] getName]]} {
+          odb::dbInst_destroy [$term getInst]
+        }
+      }
+      odb::dbNet_destroy $old_net
+    }
+    puts "Test input of [get_full_name $mux] moved from $old_name to the early branch"
+  }
+}
+
 # Shift-mode hold
 # Each listed endpoint gets delay cells ahead of it, enough at every corner
 # for the miss plus the margin. In run T7 they were all hclk crossings and
@@ -189,7 +220,13 @@ close $handle
 puts "Shift-mode hold: $shift_cells delay cells"
 
 # Func: electrical limits, then setup and hold
+# The resizer leaves a net of constant value alone, and test_mode, held at 0
+# by case analysis and unbuffered at its port, kept 2.65 ns of slew against
+# 2.51 on its way to the four partitions and the clock muxes (run T8). Its
+# case analysis is lifted for the electrical repair.
+unset_case_analysis [get_ports test_mode]
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+set_case_analysis 0 [get_ports test_mode]
 repair_timing -setup -setup_margin $margin -repair_tns 100 -verbose
 repair_timing -hold -hold_margin $margin -verbose
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
