@@ -15,7 +15,8 @@ hardened partition `tof_partition` and the top `crowberry_tof`.
 The routed top, 2,074 by 3,320 um, with the four partitions to the west of the
 column (run T8; the partition alone is in `runs/images/tof_partition_final.png`,
 run P10). Both come from the flow of commit 9fe3e31 and the repair passes
-described in the run record "Repair on extracted parasitics".
+described in the run record "Repair on extracted parasitics", whose script
+reached its committed state in commit 0dc0e8c.
 
 ## Status
 
