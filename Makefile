@@ -8,7 +8,7 @@ export TMPDIR = /tmp
 
 LEVELS = tof_partition crowberry_tof
 
-.PHONY: all ci lint bench mutants early-partition early-top signoff own-checks
+.PHONY: all ci lint bench mutants early-partition early-top signoff release own-checks
 
 all: ci
 
@@ -46,22 +46,24 @@ early-top: $(TOP_RESULTS)/1_2_yosys.v
 $(TOP_RESULTS)/1_2_yosys.v:
 	$(MAKE) top-synth
 
-# Both levels from the synthesized netlist to GDS, each level's repair on its
-# extracted parasitics, the sign-off command on each (the partition first,
-# since the top's levels check reads its run), and the project's own checks.
-# Each step runs to its end.
+# Both levels from RTL to GDS, each level's repair on its extracted
+# parasitics, the sign-off command on each (the partition first, since the
+# top's levels check reads its run), the project's own checks, the hand-off
+# views and the hand-off reports: scripts/signoff.sh, with a log a step in
+# build/logs. TOP_RUN and PARTITION_RUN name the run in the reports.
 signoff:
-	$(MAKE) partition-finish
-	$(MAKE) partition-eco
-	$(MAKE) partition-views
-	$(MAKE) top-finish
-	$(MAKE) top-eco
-	status=0; \
-	$(SIGNOFF) run signoff/tof_partition.toml -j $(JOBS) || status=1; \
-	$(SIGNOFF) run signoff/crowberry_tof.toml -j $(JOBS) || status=1; \
-	$(MAKE) own-checks || status=1; \
-	$(MAKE) handoff || status=1; \
-	$(MAKE) handoff-reports || status=1; \
+	JOBS=$(JOBS) MAKE="$(MAKE)" SIGNOFF=$(SIGNOFF) bash scripts/signoff.sh
+
+# The release bars at both levels, after make signoff, each into its own
+# folder so that the runs of make signoff stay as they are
+release:
+	mkdir -p build/logs; status=0; \
+	$(SIGNOFF) run signoff/tof_partition.toml --release -j 6 --out build/signoff-release/tof_partition \
+	  > build/logs/release_tof_partition.log 2>&1 & partition=$$!; \
+	$(SIGNOFF) run signoff/crowberry_tof.toml --release -j $(JOBS) --out build/signoff-release/crowberry_tof \
+	  > build/logs/release_crowberry_tof.log 2>&1 || status=1; \
+	wait $$partition || status=1; \
+	tail -n 3 build/logs/release_tof_partition.log build/logs/release_crowberry_tof.log; \
 	exit $$status
 
 # checks that the sign-off command does not make

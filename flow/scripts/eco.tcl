@@ -3,8 +3,8 @@
 # The flow repairs on estimated parasitics in func only. Run T7 then missed
 # setup by 0.5 ns, slew and capacitance on long column nets, and hold in
 # shift, once extracted, and run P10 missed setup by 0.07 ns. A pass runs this
-# script twice on a routed database: in shift it extracts and lists the hold
-# misses, and in func it delays those endpoints, repairs the rest and routes
+# script twice on a routed database: in shift it extracts and lists the
+# endpoints under the hold margin, and in func it delays those endpoints, repairs the rest and routes
 # whatever changed. The flow makes three passes, since antenna diodes added in
 # the first pass's routing can break a slew limit again (run P10, an SRAM
 # input at 0.91 ns against 0.60).
@@ -56,13 +56,15 @@ proc ::report_state {title} {
   report_check_types -max_slew -max_capacitance -violators
 }
 
-# Shift: hold misses, worst slack per endpoint and corner
+# Shift: endpoints under the hold margin, worst slack per endpoint and
+# corner. With only the misses listed, run T9 ended with five held-data
+# endpoints between 0.005 and 0.015 ns in shift at the fast corner.
 if {$mode eq "shift"} {
   report_state "shift, as routed"
   set misses [dict create]
   foreach corner $::env(CORNERS) {
     foreach end [sta::find_timing_paths -path_delay min -corner $corner -group_path_count 100000 \
-                   -endpoint_path_count 1 -slack_max 0.0] {
+                   -endpoint_path_count 1 -slack_max $margin] {
       set pin [get_full_name [$end pin]]
       dict set misses $pin $corner [sta::time_sta_ui [$end slack]]
     }
@@ -72,7 +74,7 @@ if {$mode eq "shift"} {
     puts $handle [list $pin $slacks]
   }
   close $handle
-  puts "Shift-mode hold misses: [dict size $misses] endpoints, listed in $hold_list"
+  puts "Shift-mode hold under the margin of $margin ns: [dict size $misses] endpoints, listed in $hold_list"
   exit
 }
 

@@ -20,22 +20,40 @@ for mode in $modes; do
       *) echo "ERROR unknown corner $corner"; exit 2 ;;
     esac
     echo "=== boundary $mode $corner"
-    for side in flat view; do
-      BOUNDARY_SIDE=$side BOUNDARY_CSV=$out/boundary_${mode}_${corner}_$side.csv \
+    # The view side first: it writes the reference pins of the port budgets.
+    # The flat side then runs one session a partition, side by side, since
+    # a search through every pin takes over 20 minutes in shift.
+    references=$out/boundary_${mode}_${corner}_references.txt
+    rm -f "$references" "$out/boundary_${mode}_${corner}"_*.csv
+    pids=()
+    for part in view partition_0 partition_1 partition_2 partition_3; do
+      side=flat; partitions=$part
+      if [ $part = view ]; then side=view; partitions=""; fi
+      BOUNDARY_SIDE=$side BOUNDARY_CSV=$out/boundary_${mode}_${corner}_$part.csv \
+        BOUNDARY_REFERENCES=$references BOUNDARY_PARTITIONS=$partitions \
         FLAT_MODE=$mode FLAT_CORNER=$corner FLAT_LIBERTY=$liberty \
         FLAT_TOP_SPEF=${FLAT_TOP_SPEF//CORNER/$extracted} \
         FLAT_PARTITION_SPEF=${FLAT_PARTITION_SPEF//CORNER/$extracted} \
         FLAT_PARTITION_VIEW=$views/tof_partition_$corner.lib \
         FLAT_SDC=${FLAT_SDC_DIR:-constraints/crowberry_tof}/$mode.sdc \
         sta -no_splash -threads "${FLAT_THREADS:-2}" -exit scripts/flat/boundary.tcl \
-        > "$out/boundary_${mode}_${corner}_$side.log" 2>&1
-      if ! grep -q '^0 failed$' "$out/boundary_${mode}_${corner}_$side.log"; then
-        grep '^ERROR' "$out/boundary_${mode}_${corner}_$side.log"
-        echo "ERROR boundary $side $mode $corner stopped before its summary, see $out/boundary_${mode}_${corner}_$side.log"
-        status=2
-        continue 2
+        > "$out/boundary_${mode}_${corner}_$part.log" 2>&1 &
+      if [ $part = view ]; then wait $!; else pids+=($!); fi
+    done
+    for pid in "${pids[@]}"; do wait "$pid"; done
+    stopped=0
+    for part in view partition_0 partition_1 partition_2 partition_3; do
+      if ! grep -q '^0 failed$' "$out/boundary_${mode}_${corner}_$part.log"; then
+        grep '^ERROR' "$out/boundary_${mode}_${corner}_$part.log"
+        echo "ERROR boundary $part $mode $corner stopped before its summary, see $out/boundary_${mode}_${corner}_$part.log"
+        stopped=1
       fi
     done
+    if [ $stopped -ne 0 ]; then status=2; continue; fi
+    { head -n 1 "$out/boundary_${mode}_${corner}_partition_0.csv"
+      for part in partition_0 partition_1 partition_2 partition_3; do
+        tail -n +2 "$out/boundary_${mode}_${corner}_$part.csv"
+      done; } > "$out/boundary_${mode}_${corner}_flat.csv"
     python3 scripts/flat/boundary_compare.py "$out/boundary_${mode}_${corner}_view.csv" \
       "$out/boundary_${mode}_${corner}_flat.csv" $tolerance "$mode $corner" \
       | tee "$out/boundary_${mode}_${corner}.log" | grep -v '^[0-9]* failed$'

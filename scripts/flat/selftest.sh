@@ -132,5 +132,12 @@ run "$base/boundary_untimed.log" python3 scripts/flat/boundary_compare.py "$base
   "$base/boundary_flat.csv" 0.06 planted
 expect boundary-untimed 1 "$base/boundary_untimed.log" "timed on one side only"
 
+# the flat side of the boundary check without the view side's reference pins
+: > "$base/boundary_references.txt"
+run "$base/boundary_references.log" env BOUNDARY_SIDE=flat BOUNDARY_CSV="$base/boundary_unused.csv" \
+  BOUNDARY_REFERENCES="$base/boundary_references.txt" FLAT_MODE=func FLAT_CORNER=slow \
+  sta -no_splash -exit scripts/flat/boundary.tcl
+expect boundary-references 2 "$base/boundary_references.log" "names no reference pin"
+
 echo "$failures self-tests failed"
 [ "$failures" -eq 0 ]

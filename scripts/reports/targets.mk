@@ -3,8 +3,10 @@
 # as the flat checks do (scripts/flat/targets.mk).
 
 REPORTS_OUT ?= build/handoff/reports
-REPORTS_TOP_RUN ?= T8
-REPORTS_PARTITION_RUN ?= P10
+TOP_RUN ?= local
+PARTITION_RUN ?= local
+REPORTS_TOP_RUN ?= $(TOP_RUN)
+REPORTS_PARTITION_RUN ?= $(PARTITION_RUN)
 REPORTS_SIGNOFF ?= build/signoff
 
 # Timing and the port arrivals run in both modes. The clock-tree, crossing
