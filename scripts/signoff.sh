@@ -9,7 +9,9 @@
 # reports beside each other once the top's sign-off has extracted the
 # parasitics that they read. Every check runs to its end, so that one miss
 # doesn't hide the others. Each step writes build/logs/STEP.log, ending with
-# its exit status; this script prints each step's last lines.
+# its exit status; this script prints each step's last lines. Both sign-off
+# runs record their figures in runs/signoff.csv, which the record check of a
+# later run, such as the release run, compares with its own.
 set -u
 cd "$(dirname "$0")/.."
 make="${MAKE:-make} --no-print-directory"
@@ -44,7 +46,7 @@ layout partition_views $make partition-views
 status=0
 side() {
   local result=0
-  step signoff_tof_partition $signoff run signoff/tof_partition.toml -j "$side_jobs" || result=1
+  step signoff_tof_partition $signoff run signoff/tof_partition.toml --record -j "$side_jobs" || result=1
   step partition_check $make partition-check || result=1
   step scan_partition $make scan-partition || result=1
   step xcheck $make xcheck || result=1
@@ -62,7 +64,7 @@ if [ $top -ne 0 ]; then
   exit 1
 fi
 
-step signoff_crowberry_tof $signoff run signoff/crowberry_tof.toml -j "$jobs" || status=1
+step signoff_crowberry_tof $signoff run signoff/crowberry_tof.toml --record -j "$jobs" || status=1
 
 # the flat checks, the hand-off views and the hand-off reports beside each other
 pids=()
