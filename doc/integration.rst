@@ -10,8 +10,10 @@ port in the divider phase given below. Port behaviour and the register map
 are specified in the Crowberry-TOF interface description, and the design in
 the Crowberry-TOF specification.
 
-Every figure below is from the routed top of run T8 and the partition of run
-P10, on the sign-off command's extracted netlists and parasitics. The slow
+Every figure below is from the routed top of run T10 and the partition of
+run P12, which one ``make signoff`` built from a clean checkout of commit
+4c95dbf (release 1.0), on the sign-off command's extracted netlists and
+parasitics. The slow
 corner is 1.08 V and 125 C, the fast corner 1.32 V and -40 C, both with 5%
 derates. ``make handoff-reports`` runs every report behind these figures into
 ``build/handoff/reports`` and collects their result lines in ``summary.txt``,
@@ -22,8 +24,9 @@ Pins
 ----
 
 The die is 2,074 by 3,320 um with its origin at the south-west corner. Signal
-pins are 0.72 um deep on Metal3 (west and east) and Metal2 (south), in the
-order of the table from south to north or from west to east. The north edge
+pins are 0.2 um wide and 0.72 um deep, on Metal3 (west and east) and Metal2
+(south), in the order of the table from south to north or from west to east,
+and each bus has bit 0 at its south or west end. The north edge
 has no pins. Coordinates are pin centres along the edge (summary section
 ``pins``).
 
@@ -87,34 +90,91 @@ has no pins. Coordinates are pin centres along the edge (summary section
      - ``hrdata[31:0]``, ``hreadyout``, ``hresp``
      - Metal2
      - x = 1,989.12 to 2,036.64
-   * - west
+   * - west to east
      - ``VSS``, ``VDD``: 81 TopMetal2 straps each, every 41.1 um, across the die
        from the west edge to x = 2,073.6 um
      - TopMetal2
      - y = 7.00 to 3,295.00 (VSS), 17.00 to 3,305.00 (VDD)
 
 Each hit bus sits level with its partition, and the east pins gather around
-the clock root at mid height. TopMetal2 is the top metal, and the abstract
-blocks every layer over the die, so no chip wiring passes over the block. The
-chip's grid joins the TopMetal2 straps on the same layer at the block's west
-edge. The straps stop 0.4 um short of the east edge. Bits of ``hrdata`` that no register holds (16, 17, 19, 21,
-23 and 26 to 29, 31) are driven by tie cells and always read zero.
+the clock root at mid height. Bits of ``hrdata`` that no register holds (16,
+17, 19, 21, 23 and 26 to 29, 31) are driven by tie cells and always read
+zero. The LEF abstract is the reference for every pin shape.
+
+The supply pins are the straps themselves, 4.0 um wide with 6.0 um between a
+VSS strap and the VDD strap above it. TopMetal2 is the top metal, and the
+abstract blocks every layer over the die, so no chip wiring passes over the
+block and the chip's grid can join the straps only at their ends, on
+TopMetal2, at the west edge or at the east end 0.4 um inside the die. The
+sign-off command's IR analysis takes every strap as fed along its whole
+length, so it does not show the drop along a strap (see Power and IR drop).
+
+Signal pins stand on the block's routing tracks, which start at the origin:
+Metal1 to Metal5 every 0.48 um in x and 0.42 um in y, TopMetal1 every 2.28
+um from 1.64 um, and TopMetal2 every 4.0 um from 2.0 um. Pins of one edge are
+at least three tracks apart. The die's width and height are not multiples
+of these pitches, so the block keeps its tracks on the chip's only when it is
+placed in R0 at an origin on the chip's 0.48 by 0.42 um grid. A mirrored or
+rotated placement moves the east and north edges off it.
 
 Port timing
 -----------
 
 Every port budget in the specification counts from the mean arrival of its
-clock at the port registers. A port register is a register whose data input
-(D or scan input) is reached from an input port through combinational logic
-only, or whose output reaches an output port that way, with the mode's case
-analysis applied. The trace stops at register pins and at constants. The
-clocks, ``rst_n``, ``test_mode`` and ``scan_en`` carry no budget and are left
-out, and ``hresetn`` reaches only reset pins. Arrivals count from the clock
-edge at the input of the driving cell that the constraints put on the clock
-port (``sg13g2_buf_8``), ``clk_fast`` for the three core clocks and ``hclk``
-for hclk. The mean is taken over each register's midpoint of early and late
-arrival, as the constraints take it. The figures come from ``make
-port-arrival`` (summary section ``port_arrival``, run T8 with P10).
+clock at the registers, as the sign-off command's SDC library takes it
+(``at_mean_arrival``, in the sign-off command's timing help). At each corner
+the library averages the midpoint of early and late arrival over every
+register of the clock in the level's own netlist, and the budget counts from
+the clock pin of the one register nearest that mean at every corner, which
+the constraints name by ``-reference_pin``. At the top the partitions are
+blocks, so their registers are not in the mean. Arrivals count from the
+clock edge at the input of the driving cell that the constraints put on the
+clock port (``sg13g2_buf_8``), from ``clk_fast`` for the three core clocks
+and from ``hclk`` for hclk.
+
+A chip that times the block flat with these constraints lets the library
+average over the partitions' registers too, and on run T9 that moved the
+clk_fast reference 0.054 ns earlier at the fast corner, and every budget with
+it. The chip's constraints should therefore name the reference pins below in
+place of sourcing the library (``-clock clk_fast -reference_pin
+PIN``). The sign-off command loads one corner a session, so each corner
+has its reference register (``make flat-boundary``, run T10):
+
+.. list-table:: Reference registers of the port budgets
+   :header-rows: 1
+
+   * - clock
+     - func, slow corner
+     - func, fast corner
+   * - clk_fast
+     - ``bridge.latency[4]``
+     - ``bridge.merge_window[3]``
+   * - clk_half
+     - ``merge.candidate_q[343]``
+     - ``merge.slots[176]``
+   * - clk_bx
+     - ``merge.window_delay_q[40]``
+     - ``merge.window_delay_q[22]``
+   * - hclk
+     - ``slave.hrdata[15]``
+     - ``slave.hrdata[15]``
+
+In shift the slow corner's clk_fast reference is ``merge.slots[35]``. The
+instance names are those of the hand-off netlist, whose flops carry a
+suffix such as ``$_DFFE_PN0P_``, and the pin is ``CLK``.
+
+The sign-off command holds every register on a port path within 500 ps of
+the mean at every corner. ``make port-arrival`` measures those registers
+(summary section ``port_arrival``). A port register is a register whose data
+input (D or scan input) is reached from an input port through combinational
+logic only, or whose output reaches an output port that way, with the
+mode's case analysis applied. The clocks, ``rst_n``, ``test_mode`` and
+``scan_en`` carry no budget. ``hresetn`` has the AHB inputs' budget of 11.0
+ns against hclk, which times its release at the hclk registers' reset pins.
+The budgets assume an ``sg13g2_buf_2`` driving each data input, an
+``sg13g2_buf_8`` on each clock port and 15 fF on each output. The chip's
+drivers and loads must stay near these, and within the slew ranges of the
+timing models (see Views).
 
 .. list-table:: Arrival at the port registers in func (ns)
    :header-rows: 1
@@ -127,41 +187,41 @@ port-arrival`` (summary section ``port_arrival``, run T8 with P10).
      - fast earliest to latest
    * - clk_fast
      - 196 (west hits and strobes)
-     - 3.258
-     - 3.014 to 3.593
-     - 1.416
-     - 1.307 to 1.578
+     - 3.120
+     - 2.900 to 3.447
+     - 1.349
+     - 1.238 to 1.526
    * - clk_half
      - 50 (readout)
-     - 3.425
-     - 3.238 to 3.641
-     - 1.459
-     - 1.375 to 1.560
+     - 3.246
+     - 3.063 to 3.443
+     - 1.355
+     - 1.271 to 1.463
    * - clk_bx
      - 97 (primitives and accept)
-     - 3.319
-     - 3.111 to 3.563
-     - 1.408
-     - 1.311 to 1.529
+     - 3.247
+     - 3.034 to 3.622
+     - 1.354
+     - 1.255 to 1.504
    * - hclk
-     - 50 (AHB and scan)
-     - 0.891
-     - 0.502 to 1.388
-     - 0.376
-     - 0.204 to 0.590
+     - 49 (AHB and scan)
+     - 1.243
+     - 1.131 to 1.411
+     - 0.523
+     - 0.473 to 0.597
 
-The divided clocks' port registers are within 0.17 ns of clk_fast's at both
+The divided clocks' port registers are within 0.13 ns of clk_fast's at both
 corners (the report's ``port alignment`` lines check 0.5 ns, the crossing
 skew). A chip clock that rises with the ``clk_fast`` port edge is therefore
 the reference for the east ports, and the budgets move with the tree by the
 same amount at every port of the edge. For example, ``trig_prim`` has 11.2 ns
-of output budget on clk_bx, counted from 3.319 ns after the ``clk_fast`` edge
-at the slow corner, so the primitives are valid 24.95 + 3.319 - 11.2 = 17.07
-ns after the edge that launched them, at the latest.
+of output budget on clk_bx, counted from about 3.25 ns after the ``clk_fast``
+edge at the slow corner, so the primitives are valid 24.95 + 3.25 - 11.2 =
+17.0 ns after the edge that launched them, at the latest.
 
 In shift every register is clocked from the ``clk_fast`` port, and the port
-registers (393 of them) arrive on average at 3.183 ns (2.402 to 3.593 ns) at
-the slow corner and at 1.368 ns (1.000 to 1.578 ns) at the fast corner. The
+registers (392 of them) arrive on average at 3.100 ns (2.851 to 3.473 ns) at
+the slow corner and at 1.318 ns (1.187 to 1.526 ns) at the fast corner. The
 early end is the hclk registers of the AHB port, which the shift clock
 reaches through the host test mux.
 
@@ -176,10 +236,11 @@ for clk_half, every second edge after it). The block's own budgets and
 uncertainty stay applied. An output changes between its earliest and latest
 arrival after such an edge and is valid from the latest to the earliest of
 the next cycle. An input may change between the two times given after the
-edge that launches it, so it must be stable around the edge that samples it
-from (latest - period) to the earliest. The chip's side should be timed at
-the same corner as the block's (summary section ``east_window``, run T8 with
-P10).
+edge that launches it, so it must be stable from (latest - period) to the
+earliest, counted from the edge that samples it. Both ends can lie after that
+edge, since the block samples the input late on its own tree. The chip's side should be timed at
+the same corner as the block's (summary section ``east_window``, run T10 with
+P12).
 
 .. list-table:: East outputs (ns after the edge)
    :header-rows: 1
@@ -192,40 +253,40 @@ P10).
      - fast: valid
    * - ``trig_prim_0``
      - 40.08 MHz
-     - 3.849 to 6.062
-     - 6.062 to 28.799
-     - 1.629 to 2.411
-     - 2.411 to 26.579
+     - 3.706 to 4.987
+     - 4.987 to 28.656
+     - 1.550 to 2.064
+     - 2.064 to 26.500
    * - ``trig_prim_1``
      - 40.08 MHz
-     - 3.854 to 5.656
-     - 5.656 to 28.804
-     - 1.630 to 2.280
-     - 2.280 to 26.580
+     - 3.699 to 5.098
+     - 5.098 to 28.649
+     - 1.551 to 2.059
+     - 2.059 to 26.501
    * - ``trig_prim_2``
      - 40.08 MHz
-     - 3.937 to 5.080
-     - 5.080 to 28.887
-     - 1.626 to 2.102
-     - 2.102 to 26.576
+     - 3.809 to 5.097
+     - 5.097 to 28.759
+     - 1.550 to 2.062
+     - 2.062 to 26.500
    * - ``trig_prim_3``
      - 40.08 MHz
-     - 3.936 to 5.162
-     - 5.162 to 28.886
-     - 1.623 to 2.124
-     - 2.124 to 26.573
+     - 3.795 to 4.769
+     - 4.769 to 28.745
+     - 1.545 to 1.958
+     - 1.958 to 26.495
    * - ``ro_data``
      - 80.16 MHz
-     - 3.910 to 5.096
-     - 5.096 to 16.385
-     - 1.643 to 2.124
-     - 2.124 to 14.118
+     - 3.771 to 4.774
+     - 4.774 to 16.246
+     - 1.560 to 1.979
+     - 1.979 to 14.035
    * - ``ro_valid``
      - 80.16 MHz
-     - 3.948 to 4.406
-     - 4.406 to 16.423
-     - 1.653 to 1.844
-     - 1.844 to 14.128
+     - 3.864 to 4.325
+     - 4.325 to 16.339
+     - 1.589 to 1.777
+     - 1.777 to 14.064
 
 .. list-table:: East inputs (ns)
    :header-rows: 1
@@ -233,28 +294,64 @@ P10).
    * - port
      - clock
      - slow: may change after launch
-     - slow: stable around the sampling edge
+     - slow: stable, relative to the sampling edge
      - fast: may change after launch
-     - fast: stable around the sampling edge
+     - fast: stable, relative to the sampling edge
    * - ``l1_accept``
      - 40.08 MHz
-     - 1.865 to 25.405
-     - +0.455 to +1.865
-     - 0.880 to 24.786
-     - -0.164 to +0.880
+     - 2.352 to 25.918
+     - +0.968 to +2.352
+     - 1.060 to 24.976
+     - +0.026 to +1.060
    * - ``ro_ready``
      - 80.16 MHz
-     - 2.737 to 11.950
-     - -0.525 to +2.737
-     - 1.244 to 12.280
-     - -0.195 to +1.244
+     - 2.004 to 11.361
+     - -1.114 to +2.004
+     - 0.912 to 11.906
+     - -0.569 to +0.912
 
 Sampled at the next edge of an ideal 40.08 MHz clock, the primitives leave
-18.89 ns of setup and 1.62 ns of hold at the worse corners. The inputs need
-care on hold. The accept register sees its clock 3.56 ns after the port edge
-at the slow corner, so ``l1_accept`` must not change until 1.865 ns after the
-edge that samples it. A chip flop that launches it on that edge must add this
-delay itself. ``ro_ready`` needs 2.737 ns in the same way.
+19.85 ns of setup and 1.55 ns of hold at the worse corners. The inputs need
+care on hold. The accept register sees its clock about 3.45 ns after the
+port edge at the slow corner, so ``l1_accept`` must not change until 2.352
+ns after the edge that samples it. A chip flop that launches it on that edge
+must add this delay itself. ``ro_ready`` needs 2.004 ns in the same way.
+
+West and south ports
+---------------------
+
+The west and south budgets follow from the reference arrivals in the same
+way, and no report times them against chip clocks. A budget of D ns on an
+input counts from the clock's reference register, which sees its edge R ns
+after the port edge. The input may therefore change from R to R + D ns after
+each port edge and must be stable for the rest of the cycle. Taking R as
+the mean arrival at the port registers above (the reference register lies
+near it, but its own arrival is not reported), the windows are:
+
+.. list-table:: West and south inputs, estimated (ns after the port edge)
+   :header-rows: 1
+
+   * - ports
+     - clock, budget
+     - slow: may change
+     - fast: may change
+   * - ``hit_data_p``, ``bx_strobe_p``
+     - clk_fast, 2.5
+     - 3.12 to 5.62
+     - 1.35 to 3.85
+   * - AHB inputs, ``hresetn``
+     - hclk, 11.0
+     - 1.24 to 12.24
+     - 0.52 to 11.52
+
+A TDC output launched by a flop on the ``clk_fast`` port edge must
+therefore hold for about 3.1 ns at the slow corner and 1.35 ns at the fast
+corner, which the chip meets by clocking the TDC's output flops from a tree
+of about the block's insertion delay or by delay on the hit bus. Outputs on
+hclk (10.0 ns) change between R and R + 10 ns after each hclk port edge.
+These windows are estimates: the port registers of a clock spread by up to
+0.55 ns (table above), and no report times the west and south ports against
+chip clocks.
 
 Resets
 ------
@@ -326,7 +423,7 @@ the ``clk_fast`` port edge that samples beat 0, and its 80.16 MHz readout
 clock with that edge and the one two cycles later. The primitives of a
 crossing leave at its F36, 9 clk_bx cycles after its beat 0 and 8.25 after
 its last beat, and hold for one clk_bx cycle. The bench measures 9 clk_bx
-cycles (``latency_bx``, summary section ``bench``, runs T8 and P10).
+cycles (``latency_bx``, summary section ``bench``, runs T10 and P12).
 ``l1_accept`` is sampled at every F0 and names the crossing L crossings
 earlier.
 
@@ -418,14 +515,30 @@ timed at sign-off.
      - valid 10 ns before the next edge
      - valid 10 ns before the next edge
 
-The 10 ns budgets count from the mean arrival of the shift clock at the port
-registers given above. Each top chain starts and ends on an hclk register
+The 10 ns budgets count from the shift clock's reference register, as in
+func. ``scan_en`` and ``test_mode`` are held constant by case analysis in
+both sign-off modes, so their own switching is timed in neither. The flow
+builds the ``scan_en`` tree to reach every flop within 30 ns of the port
+(implementation constraints), so ``scan_en`` must change within 10 ns after
+a ``clk_fast`` edge and then stay for a whole 40 ns cycle before the edge
+that shifts or captures. ``test_mode`` selects the clocks at plain mux cells
+and can glitch them, so it may change only with ``clk_fast`` and ``hclk``
+stopped low, and ``rst_n`` must be pulsed after the block leaves test mode,
+since the dividers are phased only at reset.
+
+The scan description (``LEVEL_scan.stil``) gives the chains and a shift
+procedure with a 40 ns cycle in which inputs change at 0 ns, ``clk_fast``
+rises at 20 ns and outputs are compared at 15 ns. Its inputs therefore
+change 20 ns after the previous edge, 10 ns later than the constraints'
+budget. Shift setup slack at the slow corner (+16.47 ns) covers the
+difference, and hold gains by it. The description holds no capture
+procedure, which the pattern generator adds from the settings above. Each top chain starts and ends on an hclk register
 beside the south scan ports, then runs through a lockup latch, the column
 registers nearest its partition and two chains of that partition, so chain
 2p + j takes chains 2j and 2j + 1 of ``partition_p``. The lockup latch holds
 each bit for half a cycle and adds no shift cycle. A load takes as many shift
 cycles as the longest chain has flops (summary section ``scan_chains``, from
-the flow's stitching reports of T8 and P10).
+the flow's stitching reports of T10 and P12).
 
 .. list-table::
    :header-rows: 1
@@ -442,7 +555,7 @@ the flow's stitching reports of T8 and P10).
 
 Every partition chain has 967 flops, and the eight top chains hold 17,372
 flops in all. ``make scan-top`` shifts random bits through every chain of the
-T8 netlist in simulation, and all eight arrived after exactly their length.
+T10 netlist in simulation, and all eight arrived after exactly their length.
 That simulation takes about 12 minutes and is not part of
 ``handoff-reports``.
 
@@ -480,20 +593,20 @@ Power is the sign-off command's analysis of the bench's workload run (eight
 hits per partition every crossing, an accept every 13 crossings, ``ro_ready``
 high) at the typical corner, 1.2 V and 25 C. The activity comes from a run
 without cell delays, so glitch power is left out. IR drop is static, with
-ideal supplies at each level's pins (summary section ``power``, runs T8 and
-P10, and ``runs/signoff.csv``).
+ideal supplies at each level's pins (summary section ``power``, runs T10 and
+P12, and ``runs/signoff.csv``).
 
 .. list-table::
    :header-rows: 1
 
    * - quantity
-     - top (T8)
-     - each partition (P10)
+     - top (T10)
+     - each partition (P12)
    * - power at the workload
-     - 181.5 mW, with the four partitions
+     - 181.2 mW, with the four partitions
      - 40.35 mW
    * - of which clock network
-     - 8.56 mW (top's own)
+     - 8.31 mW (top's own)
      - 13.38 mW
    * - of which SRAMs
      - in the partitions
@@ -502,16 +615,26 @@ P10, and ``runs/signoff.csv``).
      - 0.005 mW (top's own)
      - 0.009 mW
    * - static IR drop, VDD
-     - 0.154% (1.85 mV), limit 1.0%
+     - 0.156% (1.87 mV), limit 1.0%
      - 0.154% (1.84 mV), limit 2.0%
    * - static IR drop, VSS
-     - 0.121% (1.45 mV), limit 1.0%
+     - 0.146% (1.75 mV), limit 1.0%
      - 0.137% (1.65 mV), limit 2.0%
 
-The top's own logic takes 181.5 - 4 x 40.35 = 20.1 mW. At 1.2 V the block
-draws about 151 mA, through 81 TopMetal2 straps on each supply. The two levels' drops
-add to at most 0.31% against the specification's 3% per rail, and the chip's
-own grid adds its drop to that.
+The top's own logic takes 181.2 - 4 x 40.35 = 19.8 mW. At 1.2 V the block
+draws about 151 mA, through 81 TopMetal2 straps on each supply. The two
+levels' drops add to at most 0.31% against the specification's 3% per rail,
+and the chip's own grid adds its drop to that.
+
+Both figures take every strap as fed along its length. Fed from its west
+end alone, a strap adds the drop of its own length, which we estimate by
+hand: 2,073.6 um of 4.0 um TopMetal2 at the kit's 0.0145 ohm per square is
+7.5 ohm, and with 151 mA shared evenly by 81 straps and drawn evenly along
+them, the far end sits I R / 2 = 7.0 mV (0.59%) below the feed. Fed from both
+ends it is I R / 8 = 1.8 mV (0.15%). The estimate leaves out the lower
+grid's share of the current and the partitions' larger share of the load in
+the west, so it errs high, and with it the total stays within 3% per rail.
+The chip should still feed the straps from both ends where it can.
 
 Views
 -----
@@ -545,6 +668,14 @@ OpenSTA around a small wrapper. The README lists how each is made.
      - ``LEVEL_scan.stil``
      - pattern generation and test
 
+The SRAMs' Liberty in the kit gives ``A_DOUT`` a ``max_capacitance`` of
+6.4e-14 in a library whose capacitance unit is the pF, which stops OpenROAD's
+repair (RSZ-0169) and makes every load a violation. The flow reads copies
+that state the intended 0.064 pF (``make`` writes them to ``build/flow/sram``
+from the kit's files), and a chip flow that reads the partition's netlist
+needs the same correction. The kit has the SRAMs' fast model at -55 C where
+the cells' is at -40 C, and the fast corner pairs the two.
+
 The three SPEF files are one extraction with its capacitance scaled by 1.12
 (slow), 1.0 (typ) and 0.88 (fast), as the sign-off command reads it, and no
 resistance scaling. The typical corner is 1.2 V and 25 C.
@@ -553,59 +684,95 @@ Each timing model is merged from 15 models written at five input slews
 (0.02 to 1.8 ns) and three clock slews (0.03 to 0.35 ns). Setup and hold
 values are timed with the block's 5% derates and without clock uncertainty,
 so the chip applies its own uncertainty and no further derate to them.
-Clock-to-output arcs are underated, and the chip's derates apply to them as
+Clock-to-output arcs are not derated, and the chip's derates apply to them as
 to any cell. Each output has one arc for its longest path, so hold through
 the model can read up to 0.06 ns better than flat timing (partition views,
 ``make flat-boundary``).
 
 In the top's models the arcs of ports timed by clk_half and clk_bx count from
 the clk_fast edge on which that clock rises, because the model writer makes
-arcs only to clocks on ports. Chip timing against the model must therefore
-give these ports the divided clock's period, with a multicycle of two
-(clk_half) or four (clk_bx) clk_fast periods for setup and hold on the
-launching edge. The models cover func mode. Shift, where the host mux puts
-clk_fast on the hclk registers, is timed flat only.
+arcs only to clocks on ports. Chip timing against a model sees these ports
+as clk_fast ports, so it must move each check to the divided clock's edges.
+With the chip's bunch clock ``chip_bx`` (40.08 MHz) and readout clock
+``chip_ro`` (80.16 MHz) both rising with the ``clk_fast`` edge F0, and the
+block instance ``tof``, the lines are:
 
-The hand-off constraints are the block's own. Their port budgets use
-``-reference_pin`` on internal register clock pins and need the flat
-netlist. They also hold the generated clocks on the test muxes and the
-host mux's disabled arc, which a chip SDC must carry over when it times the
-block flat and drop when it uses the models.
+.. code-block:: tcl
+
+   # outputs launched by clk_bx and clk_half: launch at F0, not at F3 or F1
+   set_multicycle_path -setup 4 -start -from [get_clocks clk_fast] -to [get_clocks chip_bx] -through [get_pins tof/trig_prim_*]
+   set_multicycle_path -hold 3 -start -from [get_clocks clk_fast] -to [get_clocks chip_bx] -through [get_pins tof/trig_prim_*]
+   set_multicycle_path -setup 2 -start -from [get_clocks clk_fast] -to [get_clocks chip_ro] -through [get_pins {tof/ro_data* tof/ro_valid}]
+   set_multicycle_path -hold 1 -start -from [get_clocks clk_fast] -to [get_clocks chip_ro] -through [get_pins {tof/ro_data* tof/ro_valid}]
+
+   # inputs captured by clk_bx and clk_half: capture at F4 or F2, not at F1
+   set_multicycle_path -setup 4 -end -from [get_clocks chip_bx] -to [get_clocks clk_fast] -through [get_pins tof/l1_accept]
+   set_multicycle_path -hold 3 -end -from [get_clocks chip_bx] -to [get_clocks clk_fast] -through [get_pins tof/l1_accept]
+   set_multicycle_path -setup 2 -end -from [get_clocks chip_ro] -to [get_clocks clk_fast] -through [get_pins tof/ro_ready]
+   set_multicycle_path -hold 1 -end -from [get_clocks chip_ro] -to [get_clocks clk_fast] -through [get_pins tof/ro_ready]
+
+These hold only with the divider phase of the section on the bunch strobe,
+which the chip must establish at ``rst_n``. ``make handoff-multicycle`` puts
+the top's slow and fast models in a wrapper with chip registers on one port
+of each group, under exactly these lines, and checks that setup is timed
+over 24.95 or 12.475 ns and hold on the launching edge. On run T10's models
+it passes, and without the lines every setup relation falls to 6.24 ns, as
+it must. The models
+cover func mode. Shift, where the host mux puts clk_fast on the hclk
+registers, is timed flat only.
+
+The hand-off constraints are the block's own, in the block's port and
+instance names, and they source the sign-off command's SDC library from its
+install path. Their port budgets use ``-reference_pin`` on internal register
+clock pins and need the flat netlist. A chip that times the block flat must
+carry over the following, while a chip that uses the models needs none of
+them:
+
+* the clocks of ``clocks.sdc``, with the generated clocks on the divider test
+  muxes, their uncertainty and the host mux's disabled arc
+* the case analysis of the mode on ``test_mode`` and ``scan_en``
+* the bounds of ``crossings.sdc``: 6.0 ns between hclk and the clk_fast
+  family both ways with hold cut, and 6.0 ns from ``rst_n`` with removal cut
+* the 5% early and late derates on cells and nets (``derates.sdc``)
+
+The port budgets, driving cells and loads of ``ports.sdc`` are the block's
+assumptions about the chip and are replaced by the chip's own timing of
+those nets.
 
 Hand-off reports
 ----------------
 
-``make handoff-reports`` gives these reports with the views. On T8 with P10
-the summary ends with 11 reports, 3 failed, and all three failures are open
-items below.
+``make handoff-reports`` gives these reports with the views. On T10 with
+P12 the summary ends with 11 reports, 0 failed.
 
 .. list-table::
    :header-rows: 1
 
    * - report
      - content
-     - result on T8 with P10
+     - result on T10 with P12
    * - ``timing``
      - worst setup and hold, flat over both levels, func and shift, both
        corners
-     - fails: func setup -0.0005 ns at the slow corner on one path; func hold
-       +0.040 ns (fast), shift setup +16.666 ns (slow), shift hold +0.016 ns
-       (fast)
+     - passes: func setup +0.082 ns (slow), func hold +0.046 ns (fast),
+       shift setup +16.472 ns (slow), shift hold +0.012 ns (fast)
    * - ``crossing_skew``
      - skew of every register pair between clk_fast and a divided clock
-     - passes: worst +0.356 ns (slow) of 1,618 pairs, limit 0.5 ns
+     - passes: worst +0.492 ns (slow) of 1,618 pairs, limit 0.5 ns
    * - ``clock_pairs``
      - worst setup and hold slack per clock pair, with its edge relation and
        exceptions
-     - fails on clk_fast to clk_fast setup (the path above), every other pair
-       passes
+     - passes: every pair at both corners, the clk_fast family among
+       itself on its edge relations, the hclk crossings for setup under
+       their 6.0 ns bound with hold cut at the synchronizers
    * - ``clock_tree``
      - skew within each domain and insertion from the port
-     - fails: skew of clk_half 0.605 ns and hclk 0.863 ns at the slow corner;
-       insertion 3.717 ns (clk_fast), 3.882 ns (clk_half), 3.717 ns (clk_bx)
+     - passes: skew at the slow corner 0.537 ns (clk_fast), 0.435 ns
+       (clk_half), 0.280 ns (clk_bx), 0.172 ns (hclk); insertion 3.571 ns
+       (clk_fast), 3.572 ns (clk_half), 3.622 ns (clk_bx)
    * - ``floorplan``
      - column utilization and channel widths
-     - passes: 38.8%, channels of 29.94 um and 5.28 um
+     - passes: 38.5%, channels of 29.94 um and 5.28 um
    * - ``port_arrival``, ``east_window``
      - the port timing above
      - passes
@@ -616,21 +783,37 @@ items below.
 Known limitations
 -----------------
 
-Both levels give SIGNOFF PASS: the partition on run P10's layout, the top on
-run T9, whose routed top holds four copies of P10. The figures in the
-sections above are those of T8 with P10; the views and sign-off of T9 change
-the top's clock tree (its hclk tree and column targets) and therefore its
-arrivals by up to 0.3 ns, so the port-arrival and window tables must be
-taken again from ``make handoff-reports`` on T9 before they are used. Open
-items, from the README and our own reports:
+Both levels give SIGNOFF PASS from one ``make signoff`` of commit 4c95dbf
+(runs P12 and T10), and every figure above is from that run. The shift-mode
+hold of the top is its thinnest margin: 0.016 ns at sign-off and 0.012 ns in
+flat timing at the fast corner, from the input ``hwrite`` to
+``slave.state_q[3]``, which assumes the shift input budget of 0 to 10 ns
+after the edge. The flat crossing-pair skew is 0.492 ns against 0.5 ns at
+the slow corner.
 
-* ``make signoff`` from one clean checkout has not yet run to its end.
-* Shift-mode hold is met by 0.005 ns at the fast corner (sign-off of T9),
-  on the path from ``slave.held_data[15]`` to ``bridge.command_data_q[15]``.
-* The timing models read up to 0.06 ns better than flat timing through a
-  partition pin, and the top's models give the divided clocks' ports arcs
-  from clk_fast edges (see Views).
-* The hand-off reports run the clock-tree, crossing-skew and clock-pair
-  reports in func only. Shift has no divided clocks, and the clock-pair
-  report did not finish in shift within 20 minutes.
+The following are not covered by the hand-off and are left to the chip, or
+to a later release of the block:
+
+* The LEF abstracts carry no antenna areas, because OpenROAD's abstract
+  writer gives none. The chip's antenna check therefore sees no gate behind
+  the block's input pins, and each chip net into the block should get a
+  diode beside the pin, as the top does at its partitions' pins.
+* The hand-off SPEF files are the flow's own extraction, while sign-off and
+  the flat checks read the sign-off command's extraction of the same
+  layout. The smoke test reads each level's files alone. A flat read of both
+  levels' hand-off netlists and SPEF together has not been run, and on run
+  T7 such a read of the flow's SPEF left 134 drivers unannotated.
+* The drop along the supply straps, fed from their ends only, is the hand
+  estimate under Power and IR drop, not an analysis.
+* The partition's models are compared with flat timing at every partition
+  pin (``make flat-boundary``), but the top's own models are not, so their
+  error against flat timing of the block is not measured.
+* Capture is not timed, and the switching of ``scan_en`` and ``test_mode``
+  is timed in neither sign-off mode (see Scan).
+* No port or register shows that the dividers have started or in which
+  phase. The chip can only see that the primitives of a crossing with known
+  hits leave at its F36.
+* The longest AHB wait is not measured. The handshake takes about 8 hclk
+  cycles with hclk at 50 MHz and ``clk_fast`` at 160.32 MHz, and longer when
+  the ratio of the two clocks is lower.
 * The SRAMs have no test access beyond their function, as above.

@@ -6,7 +6,8 @@ Each row is one implementation run. Slack is at the slow corner (1.08 V,
 hold is the worse of the slow and fast corners. Placement figures use
 estimated wire parasitics and ideal clocks; after the clock tree, clocks are
 propagated. Figures of a routed run are ``signoff run``'s, with extracted
-parasitics.
+parasitics. ``runs/signoff.csv`` holds the figures that the sign-off runs
+of P12 and T10 recorded in ``make signoff`` of commit 4c95dbf.
 
 .. list-table::
    :header-rows: 1
@@ -265,6 +266,29 @@ parasitics.
      - 0
      - 373,647 (top cells)
      - views, clock structure and mutants
+   * - P12
+     - tof_partition, clean checkout
+     - 4c95dbf (``make signoff``)
+     - GDS, repaired in three passes, views, full sign-off (PASS), release run
+     - +0.082
+     - 0.000
+     - +0.035 (fast)
+     - 0
+     - 0
+     - 601,167, 51.4% at placement
+     - clean run and release 1.0
+   * - T10
+     - crowberry_tof, on P12, clean checkout
+     - 4c95dbf (``make signoff``)
+     - GDS, repaired in three passes, full sign-off (PASS), release run
+     - +0.105
+     - 0.000
+     - +0.054 (func, fast); +0.016 (shift, fast)
+     - 0
+     - 0
+     - 376,835 (top cells), column 38.5%
+     - clean run and release 1.0
+
 Runs at 8729dae timed clk_half and clk_bx with a 50% duty cycle. From
 0fdc04e they are timed as the clk_fast pulses that the clock gates make,
 which moves no setup or hold check between rising edges; these runs were not

@@ -34,7 +34,7 @@ TOP_HANDOFF = $(addprefix $(HANDOFF_TOP)/crowberry_tof,.gds .v .lef _scan.stil \
                 $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef) \
                 $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc))
 
-.PHONY: handoff handoff-smoke handoff-selftest
+.PHONY: handoff handoff-smoke handoff-selftest handoff-multicycle
 
 handoff: $(HANDOFF)/MANIFEST
 	$(MAKE) --no-print-directory handoff-smoke HANDOFF=$(HANDOFF)
@@ -152,3 +152,7 @@ handoff-smoke:
 # The smoke test must fail on a copy with one view removed and one truncated.
 handoff-selftest:
 	HANDOFF_THREADS=$(HANDOFF_THREADS) scripts/handoff/selftest.sh $(HANDOFF) $(HANDOFF)/selftest
+
+# The integration notes' multicycle lines for the top's models
+handoff-multicycle: $(TOP_HANDOFF)
+	bash scripts/handoff/multicycle.sh $(HANDOFF)

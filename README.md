@@ -13,93 +13,81 @@ hardened partition `tof_partition` and the top `crowberry_tof`.
 <img src="runs/images/crowberry_tof_final_small.png" alt="crowberry_tof routed" width="240">
 
 The routed top, 2,074 by 3,320 um, with the four partitions to the west of the
-column (run T9; the partition alone is in `runs/images/tof_partition_final.png`,
-run P10). T9 comes from the flow of commit 46f7656 with its repair stage run
-in three passes and a fourth pass of commit d1da111 (run record "Views, clock
-structure and mutants"); P10 from the flow of commit 9fe3e31 and the repair
-passes of the run record "Repair on extracted parasitics".
+column (run T10; the partition alone is in `runs/images/tof_partition_final.png`,
+run P12). Both come from one `make signoff` of a clean checkout of commit
+4c95dbf (run record "Clean run and release 1.0").
 
 ## Status
 
-The design is **not signed off as a whole**: only SIGNOFF PASS from
-`signoff run` is, and `make signoff` from one clean checkout has not yet run
-to its end. RTL freeze is declared: the RTL is that of commit 674aeb5, and
-from here an RTL change needs a reason from a report, a review finding or a
-failing test. The freeze outline is in the specification (floorplan
-section).
+**Release 1.0 is commit 4c95dbf** (tag `v1.0`). From a clean checkout of
+that commit, `make signoff` built both levels from RTL to GDS with 8 threads
+a stage, and both levels give **SIGNOFF PASS** from that run: the partition
+as run P12 (28 checks pass) and the top as run T10 (30 checks pass, the
+partition's run among them). Every own check of the run passes, and
+`runs/signoff.csv` holds the figures that it recorded. `make release` then
+ran `signoff run --release` at both levels on the same results (RELEASE).
+Commits after 4c95dbf change only the records, the documents and the
+hand-off's multicycle check, and no file that builds the layout or the
+views. Every figure below is from P12 and T10 unless a row names another
+run.
 
-- `tof_partition` gives **SIGNOFF PASS** on run P10's layout with the bench of
-  commit da15d5a (29 checks pass; the mutants are 26 of 30 against 26).
-- `crowberry_tof`, run T9: **SIGNOFF PASS** (30 checks pass, levels among them). Its
-  figures are recorded in `runs/signoff.csv`. T9 is not one run of the
-  committed recipe: its repair stage ran three passes of commit 46f7656 and a
-  fourth of d1da111, which gained the capacitance step.
+| target | limit | measured |
+|---|---|---|
+| partition setup, slow corner, extracted | 0 ns | +0.082 ns |
+| partition hold, worst corner | 0 ns | +0.035 ns (fast, func) |
+| partition utilization at placement | 52% | 51.4% |
+| partition DRC, LVS, antennas, IR drop | clean, 2.0% | clean, clean, clean, 0.154% |
+| partition clock slew, typical corner | 150 ps | 43 ps |
+| top setup and hold, func | 0 ns | setup +0.105 ns (slow), hold +0.054 ns (fast) |
+| top setup and hold, shift | 0 ns | setup +16.47 ns (slow), hold +0.016 ns (fast) |
+| top DRC, LVS, antennas, IR drop | clean, 1.0% | clean, clean, clean, 0.156% |
+| top clock slew, typical corner | 150 ps | 65 ps |
+| top power at the workload | none | 181.2 mW with the four partitions (40.35 mW each) |
+| die | goals 6.886 and 1.383 mm2 | 2,074 x 3,320 um (6.886 mm2), partition 1,746 x 792 um (1.383 mm2) |
+| top cells, partition cells (sign-off count, buffers and ties aside) | 42,000, 51,000 | 23,155, 31,001 |
+| crossing_cycles, event_cycles, latency_bx, lost_hits | 4, 25, 10, 0 | 4, 25, 9, 0 |
+| lines and branches covered | 90% | partition 99.6%, 98.9%; top 99.3%, 99.2% |
+| mutants caught, partition | 85% of 30, 70% of 20 control | 26 of 30, 20 of 20 |
+| mutants caught, top | 85% of 30, 70% of 20 control | 28 of 30, 16 of 20 |
+| flat timing, both levels, slow and fast | 0 ns | func setup +0.082 ns (slow), func hold +0.046 ns (fast); shift setup +16.47 ns (slow), shift hold +0.012 ns (fast) |
+| skew within a domain, slow corner (flat) | 0.6 ns | clk_fast 0.537, clk_half 0.435, clk_bx 0.280, hclk 0.172 |
+| insertion from the port, slow corner (flat) | 5.1 ns clk_fast, 5.6 ns divided | 3.571, 3.572 (clk_half), 3.622 (clk_bx) |
+| crossing-pair skew (flat) | 0.5 ns | 0.492 ns (slow), 0 of 1,618 pairs over |
+| partition views against flat timing, every partition pin | 0.06 ns better at most | BOUNDARY |
+| column utilization, channels | 40%, 40 um | FLOORPLAN |
+| scan shift, every chain | pass | partition 4 of 4, top 8 of 8 |
+| held AHB registers without reset (design review S2) | 58 flops | 58 of 58 |
+| no unknown control output after reset (Icarus) | pass | pass |
+| hand-off views read back | pass | smoke test passes: views, OpenROAD and 12 OpenSTA sessions |
 
-| target | limit | measured | run |
-|---|---|---|---|
-| partition setup, slow corner, extracted | 0 ns | +0.085 ns | P10 |
-| partition hold, worst corner | 0 ns | +0.033 ns (fast) | P10 |
-| partition utilization at placement | 52% | 51.4% | P8, 307676c |
-| partition DRC, LVS, antennas, IR drop | clean, 2.0% | clean, clean, clean, 0.15% | P10 |
-| partition clock skew, slew | sign-off limits | 0.466 ns, 43 ps | P10 |
-| top setup and hold, func | 0 ns | setup +0.107 ns (slow), hold +0.070 ns (fast) | T9 |
-| top setup and hold, shift | 0 ns | setup +16.47 ns (slow), hold +0.005 ns (fast); port-register window 0.363 ns against 1.2 | T9 |
-| top DRC, LVS, IR drop | clean, 1.0% | clean, clean, 0.20% | T9 |
-| top power at the workload | none | 181 mW with the four partitions | T9 |
-| column utilization, channels | 40%, 40 um | not run on T9 (flat-check's floorplan step runs after the boundary step, which had not finished); T8: 38.8%, 29.9 and 5.3 um | T8 |
-| skew within a domain, slow corner (flat) | 0.6 ns | clk_fast 0.546, clk_half 0.537, clk_bx 0.144, hclk 0.162 | T9 |
-| insertion from the port, slow corner (flat) | 5.1 ns clk_fast, 5.6 ns divided | 3.663, 3.731 (clk_half), 3.589 (clk_bx) | T9 |
-| crossing-pair skew (flat) | 0.5 ns | 0.353 ns (slow), 0 of 1,618 pairs over | T9 |
-| flat timing, both levels, slow and fast | 0 ns | func setup +0.085 ns (slow), func hold +0.047 ns (fast); shift hold +0.004 ns (fast) | T9 |
-| partition views against flat timing, every partition pin | 0.06 ns better at most | func: setup +0.034 (slow), +0.013 (fast); hold +0.056 (slow), +0.061 at `bx_strobe` (fast, 5 pins over: miss); shift: had not finished when these figures landed | T9 |
-| die | 1.6 to 1; goals 6.886 and 1.383 mm2 | 2,074 x 3,320 um (6.89 mm2), partition 1,746 x 792 um (1.38 mm2) | freeze outline |
-| partition cells, first synthesis | 17,000 planned, 34,000 ceiling | 21,118 (generic mapping), 33,636 (flow) at SCORERS 4 | first synthesis record |
-| top cells, first synthesis | 14,000 planned, 28,000 ceiling | 15,589 (generic mapping) | first synthesis record |
-| crossing_cycles, event_cycles, latency_bx, lost_hits | 4, 25, 10, 0 | 4, 25, 9, 0 | bench workload, P10 and T9 |
-| lines and branches covered | 90% | partition 99.6%, 98.9%; top 99.3%, 99.2% | P10; T8 |
-| mutants caught, partition | 26 of 30, 14 of 20 control | 26 of 30, 20 of 20 | P10, bench of da15d5a |
-| mutants caught, top | 26 of 30, 14 of 20 control | 28 of 30, 16 of 20 | T8 |
-| scan shift, every chain | pass | partition 4 of 4; top 8 of 8 (2,171 or 2,172 flops each) | P10; T9 before its fourth pass |
-| held AHB registers without reset (design review S2) | 58 flops | 58 of 58 pass | `make held-check`, T9 |
-| no unknown control output after reset (Icarus) | pass | pass | `make xcheck` |
-
-The flat figures are `make flat-check` on the sign-off command's extracted
-netlists and parasitics of P10 and T9. That run had finished its timing,
-crossing-skew, clock-pair, clock-tree and func boundary steps when these
-figures landed, and was still in the shift boundary step; its floorplan step
-had not run.
+The flat figures are `make flat-check` and `make handoff-reports` of the
+run, on the sign-off command's extracted netlists and parasitics of both
+levels. Mutant and coverage bars are the locked limits; the partition's
+mutant bar of 26 of 30 is met exactly, by the bench of commit da15d5a.
 
 Open items and weaknesses:
-- `make signoff` from a clean checkout of one commit has not run to its
-  end. Run P11 took the partition through its three repair passes and views
-  in a clean checkout (commit 46f7656); its top was stopped when the repair
-  stage changed. P10 and T9 are the layouts of record, and T9's repair stage
-  ran in four passes from two commits.
-- Shift-mode hold at the top is met by 0.005 ns (fast corner, sign-off), and
-  by 0.004 ns in flat timing, on the path from `slave.held_data[15]` to
-  `bridge.command_data_q[15]`. Its repair used a margin of 0.05 ns on
-  estimates.
+- Shift-mode hold at the top is met by 0.016 ns at sign-off and 0.012 ns in
+  flat timing (fast corner), on the path from the input `hwrite` to
+  `slave.state_q[3]`. The repair stage's margin of 0.05 ns works on the
+  flow's parasitics and does not reach input paths with the port's budget
+  applied.
+- Flat crossing-pair skew is 0.492 ns against 0.5 ns at the slow corner,
+  from `bridge.merge_window[3]` (clk_fast) to `merge.window_delay_q[3]`
+  (clk_bx).
 - The partition's mutants 13, 21, 28 and 30 survive (26 of 30 caught, the
   bar). The run record "Views, clock structure and mutants" gives what each
   search tried.
-- `make flat-boundary`, and so `make flat-check`, fails: at the fast corner
-  the partition's views read hold 0.061 ns better than flat timing at the
-  four `bx_strobe` pins and one more, against the stated 0.06 ns. Flat timing
-  itself meets hold there (+0.467 ns). Elsewhere the views read at most
-  0.056 ns better, mostly hold at outputs, where a view has one arc for the
-  longest and the shortest path.
 - The top's timing models give the ports of clk_half and clk_bx arcs from
-  clk_fast edges, so chip timing on them needs the multicycles that the
-  integration notes give. The models cover func mode only.
-- The scan shift simulation of T9 ran before its fourth repair pass, which
-  only resized one inverter.
-- The integration notes' port-arrival, window and report figures are those
-  of T8 and P10; the hand-off reports were not run on T9. A read-through of
-  the hand-off as the chip's team would read it listed 38 gaps, the largest
-  of which are answered in the notes (views, power connection, the models'
-  divided clocks and derates); the rest, among them the reference pin of
-  the port budgets at chip level, the SRAM Liberty correction, track grid
-  and origin, and scan_en timing, are still open.
+  clk_fast edges, so chip timing on them needs the multicycle lines of the
+  integration notes, which `make handoff-multicycle` checks on the models.
+  The models cover func mode only, and their error against flat timing of
+  the block is not measured.
+- A read-through of the hand-off as the chip's team would read it listed 26
+  gaps. The integration notes now answer most of them; the rest are listed
+  under their known limitations and in the run record "Clean run and release
+  1.0", among them antenna areas in the LEF abstracts, a flat read of the
+  hand-off SPEF of both levels together, and the drop along the supply
+  straps fed from their ends.
 
 ## Tools
 
@@ -124,7 +112,8 @@ closes with `N passed, N failed`.
 
 | target | what it does |
 |---|---|
-| `make signoff` | both levels from synthesis to GDS, the top's last repair, the hand-off views, `signoff run` on the partition and then the top, and the own checks |
+| `make signoff` | both levels from synthesis to GDS with each level's repair stage, `signoff run --record` on the partition (beside the top's flow) and then the top, the own checks, the hand-off views and the hand-off reports; a log a step in `build/logs` (`scripts/signoff.sh`) |
+| `make release` | `signoff run --release` at both levels on the results of `make signoff`, into `build/signoff-release` |
 | `make own-checks` | floorplan checks of both levels, scan shift through every chain, four-state simulation, flat timing and clock reports |
 | `make bench`, `make mutants` | testbench and mutation check at both levels |
 | `make partition-synth` ... `partition-finish` | the partition flow, stage by stage, under `build/flow/tof_partition` |
@@ -134,6 +123,7 @@ closes with `N passed, N failed`.
 | `make handoff` | the hand-off views of both levels in `build/handoff` (table below), with a manifest and a smoke test that reads each in OpenROAD and OpenSTA; `make handoff-selftest` shows the smoke test failing on damaged views |
 | `make handoff-reports` | every flat report, the port-register arrivals (`port-arrival`) and the east ports' windows (`east-window`) in `build/handoff/reports`, with a summary |
 | `make held-check` | the held AHB registers in the top's netlists have no reset (design review S2) |
+| `make handoff-multicycle` | the integration notes' multicycle lines on the top's slow and fast models, and once without them, where the check must fail |
 | `make flat-check` | flat timing in both modes and corners, the crossing-pair skew and clock-pair slack reports, skew and insertion per domain, the partition's views against flat timing at every partition pin (`flat-boundary`), column utilization and channels |
 | `make scan-partition`, `make scan-top`, `make xcheck` | scan shift simulations and the four-state simulation |
 | `make partition-check`, `make top-check` | the placed design against the floorplan and scan targets |
