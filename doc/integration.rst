@@ -806,8 +806,10 @@ to a later release of the block:
 * The drop along the supply straps, fed from their ends only, is the hand
   estimate under Power and IR drop, not an analysis.
 * The partition's models are compared with flat timing at every partition
-  pin (``make flat-boundary``), but the top's own models are not, so their
-  error against flat timing of the block is not measured.
+  pin (``make flat-boundary``) in func, where they read at most 0.033 ns of
+  setup and 0.051 ns of hold better than flat timing (run T10). In shift the
+  comparison has not finished. The top's own models are not compared, so
+  their error against flat timing of the block is not measured.
 * Capture is not timed, and the switching of ``scan_en`` and ``test_mode``
   is timed in neither sign-off mode (see Scan).
 * No port or register shows that the dividers have started or in which

@@ -37,8 +37,9 @@ It now lists every endpoint under its hold margin of 0.05 ns.
 The run
 -------
 
-``make signoff`` (``scripts/signoff.sh``) took 3 hours 5 minutes to the end
-of its sign-off runs and own checks, the shift boundary check aside:
+``make signoff`` (``scripts/signoff.sh``) took about 3 hours 10 minutes to the
+end of its sign-off runs, hand-off views and reports and own checks, the
+shift boundary check aside:
 
 .. code-block:: text
 
@@ -49,8 +50,29 @@ of its sign-off runs and own checks, the shift boundary check aside:
    === top_flow exit 0 21:09:42
    === top_eco exit 0 21:27:48
    === signoff_crowberry_tof exit 0 21:44:34
+   === handoff exit 0 22:00:08
+   === handoff_reports exit 0 22:02:59
+   === flat_check exit 2 22:28:52             (shift boundary stopped)
+   === make signoff: a step failed, see build/logs
    SIGNOFF PASS tof_partition: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
    SIGNOFF PASS crowberry_tof: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+``make release`` on the same results, with the lock beside the checkout:
+
+.. code-block:: text
+
+   SIGNOFF PASS tof_partition: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS crowberry_tof: 31 passed; not applicable: frozen, rebuilt, faults
+
+Every other own step passed: the floorplan and scan checks of both levels,
+the scan shift through every chain at both levels, the four-state
+simulation, the held-register check, flat timing, crossing-pair skew, clock
+pairs, clock tree, the func boundary check at both corners and the column
+floorplan. The boundary check in shift wrote its reference pins and then
+timed pins through the views for 27 minutes without writing a line of its
+result file (fewer than about 100 of the 1,024 pins, where func takes 30 s
+for all), and was stopped so that the run could land. It is open in
+``signoff/pending``.
 
 The partition's lock check reads not applicable because the checkout
 stood where no locked copy was beside it; the top's run and the release
@@ -185,6 +207,6 @@ there as a known limitation:
 Not done
 --------
 
-The shift boundary check of the flat checks (BOUNDARY_SHIFT). The hand-off
+The boundary check in shift did not finish (above). The hand-off
 SPEF was not read flat with both levels, and the top's models were not
 compared with flat timing.

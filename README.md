@@ -23,9 +23,17 @@ run P12). Both come from one `make signoff` of a clean checkout of commit
 that commit, `make signoff` built both levels from RTL to GDS with 8 threads
 a stage, and both levels give **SIGNOFF PASS** from that run: the partition
 as run P12 (28 checks pass) and the top as run T10 (30 checks pass, the
-partition's run among them). Every own check of the run passes, and
-`runs/signoff.csv` holds the figures that it recorded. `make release` then
-ran `signoff run --release` at both levels on the same results (RELEASE).
+partition's run among them). `runs/signoff.csv` holds the figures that it
+recorded. `make release` then ran `signoff run --release` at both levels on
+the same results: **SIGNOFF PASS** for the partition (30 checks pass, the
+lock and the record among them) and for the top (31 checks pass).
+
+Every own check of the run passes but one step: the partition views against
+flat timing in shift mode (`make flat-boundary`), which had compared no pin
+after 27 minutes of its first session and was stopped, so `make signoff`
+ended with "a step failed". That step is open in `signoff/pending`, and the
+design is not signed off as a whole until it passes. In func it passes at
+both corners.
 Commits after 4c95dbf change only the records, the documents and the
 hand-off's multicycle check, and no file that builds the layout or the
 views. Every figure below is from P12 and T10 unless a row names another
@@ -53,8 +61,8 @@ run.
 | skew within a domain, slow corner (flat) | 0.6 ns | clk_fast 0.537, clk_half 0.435, clk_bx 0.280, hclk 0.172 |
 | insertion from the port, slow corner (flat) | 5.1 ns clk_fast, 5.6 ns divided | 3.571, 3.572 (clk_half), 3.622 (clk_bx) |
 | crossing-pair skew (flat) | 0.5 ns | 0.492 ns (slow), 0 of 1,618 pairs over |
-| partition views against flat timing, every partition pin | 0.06 ns better at most | BOUNDARY |
-| column utilization, channels | 40%, 40 um | FLOORPLAN |
+| partition views against flat timing, every partition pin | 0.06 ns better at most | func: setup +0.033 (slow), +0.012 (fast); hold +0.051 at `cand_data[86]` (slow), +0.017 (fast); shift: not finished (open, below) |
+| column utilization, channels | 40%, 40 um | 38.5%, 29.9 and 5.3 um |
 | scan shift, every chain | pass | partition 4 of 4, top 8 of 8 |
 | held AHB registers without reset (design review S2) | 58 flops | 58 of 58 |
 | no unknown control output after reset (Icarus) | pass | pass |
@@ -66,6 +74,10 @@ levels. Mutant and coverage bars are the locked limits; the partition's
 mutant bar of 26 of 30 is met exactly, by the bench of commit da15d5a.
 
 Open items and weaknesses:
+- The boundary check in shift mode has never finished. Its view session
+  times the worst path through each of the 1,024 partition pins, which takes
+  about 30 s for all of them in func, and after 27 minutes in shift it had
+  written nothing to its result file, so fewer than about 100 pins. Its cause is not found.
 - Shift-mode hold at the top is met by 0.016 ns at sign-off and 0.012 ns in
   flat timing (fast corner), on the path from the input `hwrite` to
   `slave.state_q[3]`. The repair stage's margin of 0.05 ns works on the
