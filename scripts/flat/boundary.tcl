@@ -110,6 +110,11 @@ if {[info exists ::env(BOUNDARY_PARTITIONS)] && [string trim $::env(BOUNDARY_PAR
   }
   set partitions $::env(BOUNDARY_PARTITIONS)
 }
+# One search without -through first. Without it the first search through a
+# pin had not returned after 27 minutes in shift on run T10 (0.7 s in func),
+# and with it each search takes about 13 ms in either mode.
+find_timing_paths -path_delay min_max -group_path_count 1 -endpoint_path_count 1
+
 set csv [open $::env(BOUNDARY_CSV) w]
 puts $csv "pin,direction,setup_ns,hold_ns"
 set count 0
