@@ -122,6 +122,10 @@ foreach partition $partitions {
   foreach pin [get_pins $partition/*] {
     set port [lindex [split [get_full_name $pin] /] end]
     if {$port in {clk_fast clk_half}} continue
+    # Case analysis holds the test controls in both modes, so no path is
+    # timed through them (none on both sides). A search through
+    # partition_1/test_mode did not end in shift, flat (run T10).
+    if {$port in {test_mode scan_en}} continue
     set direction [get_property $pin direction]
     if {$direction ni {input output}} continue
     puts $csv [join [list [get_full_name $pin] $direction [worst_through $pin max] [worst_through $pin min]] ,]

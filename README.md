@@ -61,7 +61,7 @@ run.
 | skew within a domain, slow corner (flat) | 0.6 ns | clk_fast 0.537, clk_half 0.435, clk_bx 0.280, hclk 0.172 |
 | insertion from the port, slow corner (flat) | 5.1 ns clk_fast, 5.6 ns divided | 3.571, 3.572 (clk_half), 3.622 (clk_bx) |
 | crossing-pair skew (flat) | 0.5 ns | 0.492 ns (slow), 0 of 1,618 pairs over |
-| partition views against flat timing, every partition pin | 0.06 ns better at most | func: setup +0.033 (slow), +0.012 (fast); hold +0.051 at `cand_data[86]` (slow), +0.017 (fast); shift: not finished (open, below) |
+| partition views against flat timing, every partition pin | 0.06 ns better at most | func: setup +0.033 (slow), +0.012 (fast); hold +0.051 at `cand_data[86]` (slow), +0.017 (fast); shift, three partitions of four: hold +0.051 (slow), +0.018 (fast); setup at the reset pins up to +4.90 (slow) and +1.81 (fast), 6 pins over: miss (below) |
 | column utilization, channels | 40%, 40 um | 38.5%, 29.9 and 5.3 um |
 | scan shift, every chain | pass | partition 4 of 4, top 8 of 8 |
 | held AHB registers without reset (design review S2) | 58 flops | 58 of 58 |
@@ -74,10 +74,19 @@ levels. Mutant and coverage bars are the locked limits; the partition's
 mutant bar of 26 of 30 is met exactly, by the bench of commit da15d5a.
 
 Open items and weaknesses:
-- The boundary check in shift mode has never finished. Its view session
-  times the worst path through each of the 1,024 partition pins, which takes
-  about 30 s for all of them in func, and after 27 minutes in shift it had
-  written nothing to its result file, so fewer than about 100 pins. Its cause is not found.
+- The boundary check in shift mode fails and is open in `signoff/pending`.
+  In `make signoff` of 4c95dbf its first session had written nothing after
+  27 minutes and was stopped. The cause was the first search through a pin,
+  which never returned in shift without a plain search before it; commit
+  520a27c adds one, and each search then takes about 13 ms. Run on T10's
+  results with that commit, the check compares every pin in func with the
+  same figures as before, and in shift it finds two things. The views read
+  the recovery of `rst_fast_n` and `rst_half_n` 1.3 to 4.9 ns better than
+  flat timing (flat slack 18.7 ns or more at the slow corner), because the
+  views are characterized in func, where the resets come from the top's
+  synchronizers. The flat session of `partition_1` had not finished after
+  40 minutes at either corner, so its 256 pins are not compared in shift.
+  Hold through the views is within the tolerance at the other three.
 - Shift-mode hold at the top is met by 0.016 ns at sign-off and 0.012 ns in
   flat timing (fast corner), on the path from the input `hwrite` to
   `slave.state_q[3]`. The repair stage's margin of 0.05 ns works on the
