@@ -809,8 +809,8 @@ to a later release of the block:
   pin (``make flat-boundary``) in func, where they read at most 0.033 ns of
   setup and 0.051 ns of hold better than flat timing (run T10). In shift they
   read the recovery at the partitions' reset pins up to 4.9 ns better,
-  since they are characterized in func, and one partition's comparison has
-  not finished. The top's own models are not compared, so
+  since they are characterized in func, and flat timing meets those pins
+  by 18.7 ns or more. The top's own models are not compared, so
   their error against flat timing of the block is not measured.
 * Capture is not timed, and the switching of ``scan_en`` and ``test_mode``
   is timed in neither sign-off mode (see Scan).

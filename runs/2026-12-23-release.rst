@@ -212,31 +212,35 @@ A probe of the view session in shift timed the first search through
 after one plain ``find_timing_paths`` the same search took 13 ms (func: the
 first search 716 ms, then 12 ms a pin). Commit 520a27c runs one plain search
 before the pins. On 258 pins of ``partition_0`` in func, searches with and
-without ``-unique_paths_to_endpoint`` gave the same slack on every pin. Run
-with 520a27c on T10's results, func gives the figures of ``make signoff``
-again, and shift, for the view side and the flat sessions of
-``partition_0``, ``partition_2`` and ``partition_3``:
+without ``-unique_paths_to_endpoint`` gave the same slack on every pin. With
+it, the view side and three partitions' flat sessions finished in shift
+within two minutes, but the flat session of ``partition_1`` had written
+nothing after 19 minutes. Timing each pin showed the search through
+``partition_1/test_mode`` as the one that does not end. Every finished
+session had read ``none`` at the partitions' ``test_mode`` and ``scan_en``
+on both sides, since case analysis holds them in both modes, and commit
+e08ff61 leaves them out. ``make flat-boundary`` with e08ff61 on T10's
+results then took 10 minutes for both modes and corners:
 
 .. code-block:: text
 
    PASS boundary func slow setup: view at most +0.033 ns over flat at partition_2/crossing_number[3] (view 7.766, flat 7.733), 0 pins over 0.06 ns
    PASS boundary func slow hold: view at most +0.051 ns over flat at partition_2/cand_data[86] (view 0.464, flat 0.413), 0 pins over 0.06 ns
-   FAIL boundary shift slow, partitions 0, 2, 3 setup: view at most +4.902 ns over flat at partition_2/rst_half_n (view 23.720, flat 18.818), 6 pins over 0.06 ns
-   PASS boundary shift slow, partitions 0, 2, 3 hold: view at most +0.051 ns over flat at partition_2/cand_data[86] (view 0.464, flat 0.413), 0 pins over 0.06 ns
-   FAIL boundary shift fast, partitions 0, 2, 3 setup: view at most +1.807 ns over flat at partition_2/rst_half_n (view 26.915, flat 25.108), 6 pins over 0.06 ns
-   PASS boundary shift fast, partitions 0, 2, 3 hold: view at most +0.018 ns over flat at partition_2/evt_word[23] (view 0.533, flat 0.515), 0 pins over 0.06 ns
+   PASS boundary func fast setup: view at most +0.012 ns over flat at partition_2/evt_word_slot[0] (view 10.919, flat 10.907), 0 pins over 0.06 ns
+   PASS boundary func fast hold: view at most +0.017 ns over flat at partition_2/evt_word[23] (view 0.533, flat 0.515), 0 pins over 0.06 ns
+   FAIL boundary shift slow setup: view at most +4.902 ns over flat at partition_2/rst_half_n (view 23.720, flat 18.818), 8 pins over 0.06 ns
+   PASS boundary shift slow hold: view at most +0.051 ns over flat at partition_2/cand_data[86] (view 0.464, flat 0.413), 0 pins over 0.06 ns
+   FAIL boundary shift fast setup: view at most +1.807 ns over flat at partition_2/rst_half_n (view 26.915, flat 25.108), 8 pins over 0.06 ns
+   PASS boundary shift fast hold: view at most +0.018 ns over flat at partition_2/evt_word[23] (view 0.533, flat 0.515), 0 pins over 0.06 ns
 
-The six pins over the tolerance are ``rst_fast_n`` (1.3 to 3.3 ns) and
-``rst_half_n`` (1.8 to 4.9 ns) of each partition. The views are
-characterized in func, where these resets are released by the top's
-synchronizers, and their recovery arcs do not describe shift, where test
-mode takes the resets straight from ``rst_n``. Flat timing meets them by
-18.7 ns or more. The flat session of ``partition_1`` had not finished after
-40 minutes at either corner and was stopped, so its 256 pins are not
-compared in shift. The three partitions' comparisons were joined by hand
-from the sessions' files with ``scripts/flat/boundary_compare.py``, since
-``boundary.sh`` compares a corner only once all four sessions end, and the
-fast corner's sessions ran one a partition on each side.
+The eight pins over the tolerance are ``rst_fast_n`` (1.3 to 3.3 ns) and
+``rst_half_n`` (1.8 to 4.9 ns) of each partition, on the setup side, which
+at a reset pin is recovery. The views are characterized in func, where
+these resets are released by the top's synchronizers, and their recovery
+arcs do not describe shift, where test mode takes the resets straight from
+``rst_n``. Flat timing meets them by 18.7 ns or more. The miss stays open
+until the views have a shift characterization or the check a stated rule
+for these pins.
 
 Not done
 --------

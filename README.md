@@ -31,13 +31,16 @@ lock and the record among them) and for the top (31 checks pass).
 Every own check of the run passes but one step: the partition views against
 flat timing in shift mode (`make flat-boundary`), which had compared no pin
 after 27 minutes of its first session and was stopped, so `make signoff`
-ended with "a step failed". That step is open in `signoff/pending`, and the
+ended with "a step failed". Run again on the same results with the fixes
+of commits 520a27c and e08ff61, it compares every pin and fails in shift at
+the partitions' reset pins (below). It is open in `signoff/pending`, and the
 design is not signed off as a whole until it passes. In func it passes at
 both corners.
-Commits after 4c95dbf change only the records, the documents and the
-hand-off's multicycle check, and no file that builds the layout or the
-views. Every figure below is from P12 and T10 unless a row names another
-run.
+
+Commits after 4c95dbf change only the records, the documents, the
+hand-off's multicycle check and the boundary check, and no file that builds
+the layout or the views. Every figure below is from P12 and T10 unless a row
+names another run.
 
 | target | limit | measured |
 |---|---|---|
@@ -61,7 +64,7 @@ run.
 | skew within a domain, slow corner (flat) | 0.6 ns | clk_fast 0.537, clk_half 0.435, clk_bx 0.280, hclk 0.172 |
 | insertion from the port, slow corner (flat) | 5.1 ns clk_fast, 5.6 ns divided | 3.571, 3.572 (clk_half), 3.622 (clk_bx) |
 | crossing-pair skew (flat) | 0.5 ns | 0.492 ns (slow), 0 of 1,618 pairs over |
-| partition views against flat timing, every partition pin | 0.06 ns better at most | func: setup +0.033 (slow), +0.012 (fast); hold +0.051 at `cand_data[86]` (slow), +0.017 (fast); shift, three partitions of four: hold +0.051 (slow), +0.018 (fast); setup at the reset pins up to +4.90 (slow) and +1.81 (fast), 6 pins over: miss (below) |
+| partition views against flat timing, every partition pin | 0.06 ns better at most | func: setup +0.033 (slow), +0.012 (fast); hold +0.051 at `cand_data[86]` (slow), +0.017 (fast); shift (commit e08ff61 on T10): hold +0.051 (slow), +0.018 (fast); setup at the reset pins up to +4.90 (slow) and +1.81 (fast), 8 pins over: miss (below) |
 | column utilization, channels | 40%, 40 um | 38.5%, 29.9 and 5.3 um |
 | scan shift, every chain | pass | partition 4 of 4, top 8 of 8 |
 | held AHB registers without reset (design review S2) | 58 flops | 58 of 58 |
@@ -78,15 +81,16 @@ Open items and weaknesses:
   In `make signoff` of 4c95dbf its first session had written nothing after
   27 minutes and was stopped. The cause was the first search through a pin,
   which never returned in shift without a plain search before it; commit
-  520a27c adds one, and each search then takes about 13 ms. Run on T10's
-  results with that commit, the check compares every pin in func with the
-  same figures as before, and in shift it finds two things. The views read
+  520a27c adds one, and each search then takes about 13 ms; commit e08ff61
+  leaves out the partitions' `test_mode` and `scan_en`, which case analysis
+  holds in both modes and a search through which did not end in shift. Run
+  on T10's results with e08ff61, the check gives the func figures of
+  `make signoff` again and compares every pin in shift. There the views read
   the recovery of `rst_fast_n` and `rst_half_n` 1.3 to 4.9 ns better than
-  flat timing (flat slack 18.7 ns or more at the slow corner), because the
-  views are characterized in func, where the resets come from the top's
-  synchronizers. The flat session of `partition_1` had not finished after
-  40 minutes at either corner, so its 256 pins are not compared in shift.
-  Hold through the views is within the tolerance at the other three.
+  flat timing at all four partitions (8 pins; flat slack 18.7 ns or more),
+  because the views are characterized in func, where the resets come from
+  the top's synchronizers. Hold through the views is within the tolerance
+  at every pin. `make signoff` with these two commits has not been run.
 - Shift-mode hold at the top is met by 0.016 ns at sign-off and 0.012 ns in
   flat timing (fast corner), on the path from the input `hwrite` to
   `slave.state_q[3]`. The repair stage's margin of 0.05 ns works on the
