@@ -55,14 +55,17 @@ partition-global-place: $(SRAM_VIEWS)
 	$(PARTITION_FLOW) $(CURDIR)/$(PARTITION_RESULTS)/3_3_place_gp.odb
 
 # Abstract of the partition for the top: a LEF, and a Liberty view per
-# corner from a grid of input slews (flow/scripts/characterize.sh)
+# corner from a grid of input slews (flow/scripts/characterize.sh). test_mode
+# hands the partition's flops the reset ports directly, so each corner is
+# characterized in both modes and the arcs that differ are conditional on
+# test_mode (flow/scripts/mode_views.py).
 partition-views: $(PARTITION_VIEWS)/tof_partition.lef
 
 $(PARTITION_VIEWS)/tof_partition.lef: $(PARTITION_VIEW_DB) $(SRAM_VIEWS) flow/scripts/block_views.tcl \
-    flow/scripts/characterize.sh flow/scripts/merge_views.py
+    flow/scripts/characterize.sh flow/scripts/merge_views.py flow/scripts/mode_views.py
 	mkdir -p $(PARTITION_VIEWS)
 	for corner in slow typ fast; do \
-	  flow/scripts/characterize.sh tof_partition $$corner $(PARTITION_VIEW_DB) $(PARTITION_VIEWS) \
+	  flow/scripts/characterize.sh tof_partition $$corner $(PARTITION_VIEW_DB) $(PARTITION_VIEWS) "func shift" \
 	    > $(PARTITION_VIEWS)/$$corner.log 2>&1 || { tail -3 $(PARTITION_VIEWS)/$$corner.log; exit 1; }; \
 	done
 	VIEW_LEVEL=tof_partition VIEW_CORNER=slow VIEW_SOURCE=$(PARTITION_VIEW_DB) VIEW_DIR=$(PARTITION_VIEWS) \

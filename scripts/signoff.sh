@@ -41,7 +41,7 @@ layout() {
 
 layout partition_flow $make partition-finish
 layout partition_eco $make partition-eco
-layout partition_views $make partition-views
+layout partition_views env VIEW_JOBS="$jobs" $make partition-views
 
 status=0
 side() {

@@ -22,9 +22,16 @@ read_db $::env(VIEW_SOURCE)
 
 # Clocks and derates only: a driving cell on the clock ports would be counted
 # into every arc. The test controls stay free, apart from test_mode, which
-# selects the functional clocks and resets.
+# selects the clocks and resets: 0 for the functional model, 1 for the scan
+# model (VIEW_MODE shift), whose arcs flow/scripts/mode_views.py makes
+# conditional on test_mode.
+set mode [expr {[info exists ::env(VIEW_MODE)] ? $::env(VIEW_MODE) : "func"}]
+if {$mode ni {func shift}} {
+  puts "ERROR VIEW_MODE is '$mode', not func or shift"
+  exit 1
+}
 source constraints/$level/clocks.sdc
-set_case_analysis 0 [get_ports test_mode]
+set_case_analysis [expr {$mode eq "shift"}] [get_ports test_mode]
 
 # write_timing_model makes arcs only to clocks on ports. The top's divided
 # clocks stand on the test muxes' outputs, so they are left to clk_fast,

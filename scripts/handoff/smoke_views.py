@@ -13,7 +13,8 @@ CORNERS = {"slow": (1.08, 125.0, 1.12), "typ": (1.2, 25.0, 1.0), "fast": (1.32, 
 MODES = ("func", "shift")
 CLOCK_PINS = {"tof_partition": {"clk_fast", "clk_half"}, "crowberry_tof": {"clk_fast", "hclk"}}
 SUPPLY_LAYER = {"tof_partition": "TopMetal1", "crowberry_tof": "TopMetal2"}
-# The timing models hold test_mode at 0, so it has no arcs.
+# test_mode has no arcs of its own: the models are characterized with it held,
+# and the partition's arcs that it changes are conditional on it.
 HELD_PORTS = {"test_mode"}
 SRAM_GDS = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2/libs.ref/sg13g2_sram/gds/RM_IHPSG13_1P_256x64_c2_bm_bist.gds"
 SRAM_EMPTY_CELLS = None
