@@ -13,7 +13,10 @@ the Crowberry-TOF specification.
 Every figure below is from the routed top of run T10 and the partition of
 run P12, which one ``make signoff`` built from a clean checkout of commit
 4c95dbf (release 1.0), on the sign-off command's extracted netlists and
-parasitics. The slow
+parasitics. Release 1.1 (commit 6b8cc53, runs T11 and P13) built the same
+databases (equal checksums of the routed netlists and final databases), and
+its sign-off figures, flat timing and hand-off report summary equal these
+line for line, but for the partition's views (see Views). The slow
 corner is 1.08 V and 125 C, the fast corner 1.32 V and -40 C, both with 5%
 derates. ``make handoff-reports`` runs every report behind these figures into
 ``build/handoff/reports`` and collects their result lines in ``summary.txt``,
@@ -656,7 +659,8 @@ OpenSTA around a small wrapper. The README lists how each is made.
      - ``LEVEL.lef``, supply pins on TopMetal1 (partition) and TopMetal2 (top)
      - chip placement and routing
    * - timing models
-     - ``LEVEL_slow.lib``, ``_typ.lib``, ``_fast.lib``, func mode only
+     - ``LEVEL_slow.lib``, ``_typ.lib``, ``_fast.lib``; the partition's in
+       both modes, the top's in func mode only
      - chip timing with the block as a cell
    * - netlist and parasitics
      - ``LEVEL.v``, ``LEVEL_CORNER.spef``
@@ -688,6 +692,20 @@ Clock-to-output arcs are not derated, and the chip's derates apply to them as
 to any cell. Each output has one arc for its longest path, so hold through
 the model can read up to 0.06 ns better than flat timing (partition views,
 ``make flat-boundary``).
+
+The partition is characterized twice at each corner, with ``test_mode`` at 0
+and at 1. With ``test_mode`` at 1 its flops take ``rst_fast_n`` and
+``rst_half_n`` through the test bypass, so recovery at those two pins is
+3.3 ns (``rst_fast_n``) and 4.9 ns (``rst_half_n``) longer at the slow
+corner than in func (P13's views), where they reach one retiming flop each. The two
+characterizations differ in no other arc. In the partition's models every
+arc of those two pins is given twice, with ``when : "!test_mode"`` and
+``when : "test_mode"``, so a tool that holds ``test_mode`` by case analysis
+times each mode with its own arcs, and one that leaves it free takes the
+worse. All arcs between the reset pins and their clocks are conditional,
+since OpenSTA disables an arc without a condition between two pins that
+also have conditional arcs (``sta_cond_default_arcs_disabled``, on by
+default). The top's models are characterized with ``test_mode`` at 0 only.
 
 In the top's models the arcs of ports timed by clk_half and clk_bx count from
 the clk_fast edge on which that clock rises, because the model writer makes
@@ -784,7 +802,10 @@ Known limitations
 -----------------
 
 Both levels give SIGNOFF PASS from one ``make signoff`` of commit 4c95dbf
-(runs P12 and T10), and every figure above is from that run. The shift-mode
+(runs P12 and T10), and every figure above is from that run. Commit
+6b8cc53 (release 1.1, runs P13 and T11) rebuilt the same databases, with the
+partition's views in both modes, and every own check of that run passes,
+the boundary check in shift among them. The shift-mode
 hold of the top is its thinnest margin: 0.016 ns at sign-off and 0.012 ns in
 flat timing at the fast corner, from the input ``hwrite`` to
 ``slave.state_q[3]``, which assumes the shift input budget of 0 to 10 ns
@@ -806,12 +827,11 @@ to a later release of the block:
 * The drop along the supply straps, fed from their ends only, is the hand
   estimate under Power and IR drop, not an analysis.
 * The partition's models are compared with flat timing at every partition
-  pin (``make flat-boundary``) in func, where they read at most 0.033 ns of
-  setup and 0.051 ns of hold better than flat timing (run T10). In shift they
-  read the recovery at the partitions' reset pins up to 4.9 ns better,
-  since they are characterized in func, and flat timing meets those pins
-  by 18.7 ns or more. The top's own models are not compared, so
-  their error against flat timing of the block is not measured.
+  pin (``make flat-boundary``) in both modes, where they read at most
+  0.033 ns of setup and 0.051 ns of hold better than flat timing (run T11,
+  both modes; the tolerance is 0.06 ns). The top's own models are
+  characterized in func only and are not compared, so their error against
+  flat timing of the block is not measured.
 * Capture is not timed, and the switching of ``scan_en`` and ``test_mode``
   is timed in neither sign-off mode (see Scan).
 * No port or register shows that the dividers have started or in which

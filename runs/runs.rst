@@ -7,7 +7,8 @@ hold is the worse of the slow and fast corners. Placement figures use
 estimated wire parasitics and ideal clocks; after the clock tree, clocks are
 propagated. Figures of a routed run are ``signoff run``'s, with extracted
 parasitics. ``runs/signoff.csv`` holds the figures that the sign-off runs
-of P12 and T10 recorded in ``make signoff`` of commit 4c95dbf.
+of P13 and T11 recorded in ``make signoff`` of commit 6b8cc53 (equal to those
+of P12 and T10).
 
 .. list-table::
    :header-rows: 1
@@ -288,6 +289,28 @@ of P12 and T10 recorded in ``make signoff`` of commit 4c95dbf.
      - 0
      - 376,835 (top cells), column 38.5%
      - clean run and release 1.0
+   * - P13
+     - tof_partition, clean checkout, views in both modes
+     - 6b8cc53 (``make signoff``)
+     - GDS (the databases of P12), views in both modes, full sign-off (PASS), release run
+     - +0.082
+     - 0.000
+     - +0.035 (fast)
+     - 0
+     - 0
+     - 601,167, 51.4% at placement
+     - partition views in both modes and release 1.1
+   * - T11
+     - crowberry_tof, on P13, clean checkout
+     - 6b8cc53 (``make signoff``)
+     - GDS (the databases of T10), full sign-off (PASS), every own check passing, release run
+     - +0.105
+     - 0.000
+     - +0.054 (func, fast); +0.016 (shift, fast)
+     - 0
+     - 0
+     - 376,835 (top cells), column 38.5%
+     - partition views in both modes and release 1.1
 
 Runs at 8729dae timed clk_half and clk_bx with a 50% duty cycle. From
 0fdc04e they are timed as the clk_fast pulses that the clock gates make,

@@ -13,34 +13,35 @@ hardened partition `tof_partition` and the top `crowberry_tof`.
 <img src="runs/images/crowberry_tof_final_small.png" alt="crowberry_tof routed" width="240">
 
 The routed top, 2,074 by 3,320 um, with the four partitions to the west of the
-column (run T10; the partition alone is in `runs/images/tof_partition_final.png`,
-run P12). Both come from one `make signoff` of a clean checkout of commit
-4c95dbf (run record "Clean run and release 1.0").
+column (run T11; the partition alone is in `runs/images/tof_partition_final.png`,
+run P13). Both come from one `make signoff` of a clean checkout of commit
+6b8cc53 (run record "Partition views in both modes and release 1.1").
 
 ## Status
 
-**Release 1.0 is commit 4c95dbf** (tag `v1.0`). From a clean checkout of
+**Release 1.1 is commit 6b8cc53** (tag `v1.1`). From a clean checkout of
 that commit, `make signoff` built both levels from RTL to GDS with 8 threads
-a stage, and both levels give **SIGNOFF PASS** from that run: the partition
-as run P12 (28 checks pass) and the top as run T10 (30 checks pass, the
-partition's run among them). `runs/signoff.csv` holds the figures that it
-recorded. `make release` then ran `signoff run --release` at both levels on
-the same results: **SIGNOFF PASS** for the partition (30 checks pass, the
-lock and the record among them) and for the top (31 checks pass).
+a stage, in about 3 hours, and **every step passed**: both levels give
+**SIGNOFF PASS** (the partition as run P13, 29 checks pass; the top as run
+T11, 30 checks pass, the partition's run among them), and every own check
+of the run passes, the flat checks among them. `runs/signoff.csv` holds the
+figures that it recorded. `make release` then ran `signoff run --release`
+at both levels on the same results: **SIGNOFF PASS** for the partition (30
+checks pass, the lock and the record among them) and for the top (31 checks
+pass).
 
-Every own check of the run passes but one step: the partition views against
-flat timing in shift mode (`make flat-boundary`), which had compared no pin
-after 27 minutes of its first session and was stopped, so `make signoff`
-ended with "a step failed". Run again on the same results with the fixes
-of commits 520a27c and e08ff61, it compares every pin and fails in shift at
-the partitions' reset pins (below). It is open in `signoff/pending`, and the
-design is not signed off as a whole until it passes. In func it passes at
-both corners.
+Release 1.1 changes the partition's timing views only: each corner is
+characterized with `test_mode` at 0 and at 1, and the arcs of the reset
+pins, which `test_mode` changes, are conditional on it. Release 1.0 (commit
+4c95dbf, runs P12 and T10) had func-only views, which read the recovery at
+the partitions' reset pins in shift up to 4.9 ns better than flat timing,
+and its boundary check in shift failed. P13 and T11 rebuilt the databases
+of P12 and T10 exactly (equal checksums), so every layout figure below is
+the same in both runs. `signoff/pending` now has no row: the shift boundary
+row, an own key that the sign-off command does not judge, stood in 6b8cc53
+and was removed with the records of its run.
 
-Commits after 4c95dbf change only the records, the documents, the
-hand-off's multicycle check and the boundary check, and no file that builds
-the layout or the views. Every figure below is from P12 and T10 unless a row
-names another run.
+Every figure below is from P13 and T11, made by commit 6b8cc53.
 
 | target | limit | measured |
 |---|---|---|
@@ -64,7 +65,7 @@ names another run.
 | skew within a domain, slow corner (flat) | 0.6 ns | clk_fast 0.537, clk_half 0.435, clk_bx 0.280, hclk 0.172 |
 | insertion from the port, slow corner (flat) | 5.1 ns clk_fast, 5.6 ns divided | 3.571, 3.572 (clk_half), 3.622 (clk_bx) |
 | crossing-pair skew (flat) | 0.5 ns | 0.492 ns (slow), 0 of 1,618 pairs over |
-| partition views against flat timing, every partition pin | 0.06 ns better at most | func: setup +0.033 (slow), +0.012 (fast); hold +0.051 at `cand_data[86]` (slow), +0.017 (fast); shift (commit e08ff61 on T10): hold +0.051 (slow), +0.018 (fast); setup at the reset pins up to +4.90 (slow) and +1.81 (fast), 8 pins over: miss (below) |
+| partition views against flat timing, every partition pin | 0.06 ns better at most | func and shift: setup +0.033 (slow), +0.012 (fast); hold +0.051 at `cand_data[86]` (slow), +0.017 (fast, func), +0.018 (fast, shift) |
 | column utilization, channels | 40%, 40 um | 38.5%, 29.9 and 5.3 um |
 | scan shift, every chain | pass | partition 4 of 4, top 8 of 8 |
 | held AHB registers without reset (design review S2) | 58 flops | 58 of 58 |
@@ -72,25 +73,11 @@ names another run.
 | hand-off views read back | pass | smoke test passes: views, OpenROAD and 12 OpenSTA sessions |
 
 The flat figures are `make flat-check` and `make handoff-reports` of the
-run, on the sign-off command's extracted netlists and parasitics of both
+run (T11 with P13), on the sign-off command's extracted netlists and parasitics of both
 levels. Mutant and coverage bars are the locked limits; the partition's
 mutant bar of 26 of 30 is met exactly, by the bench of commit da15d5a.
 
 Open items and weaknesses:
-- The boundary check in shift mode fails and is open in `signoff/pending`.
-  In `make signoff` of 4c95dbf its first session had written nothing after
-  27 minutes and was stopped. The cause was the first search through a pin,
-  which never returned in shift without a plain search before it; commit
-  520a27c adds one, and each search then takes about 13 ms; commit e08ff61
-  leaves out the partitions' `test_mode` and `scan_en`, which case analysis
-  holds in both modes and a search through which did not end in shift. Run
-  on T10's results with e08ff61, the check gives the func figures of
-  `make signoff` again and compares every pin in shift. There the views read
-  the recovery of `rst_fast_n` and `rst_half_n` 1.3 to 4.9 ns better than
-  flat timing at all four partitions (8 pins; flat slack 18.7 ns or more),
-  because the views are characterized in func, where the resets come from
-  the top's synchronizers. Hold through the views is within the tolerance
-  at every pin. `make signoff` with these two commits has not been run.
 - Shift-mode hold at the top is met by 0.016 ns at sign-off and 0.012 ns in
   flat timing (fast corner), on the path from the input `hwrite` to
   `slave.state_q[3]`. The repair stage's margin of 0.05 ns works on the
@@ -105,8 +92,8 @@ Open items and weaknesses:
 - The top's timing models give the ports of clk_half and clk_bx arcs from
   clk_fast edges, so chip timing on them needs the multicycle lines of the
   integration notes, which `make handoff-multicycle` checks on the models.
-  The models cover func mode only, and their error against flat timing of
-  the block is not measured.
+  The top's models cover func mode only (the partition's cover both), and
+  their error against flat timing of the block is not measured.
 - A read-through of the hand-off as the chip's team would read it listed 26
   gaps. The integration notes now answer most of them; the rest are listed
   under their known limitations and in the run record "Clean run and release
@@ -142,7 +129,7 @@ closes with `N passed, N failed`.
 | `make own-checks` | floorplan checks of both levels, scan shift through every chain, four-state simulation, flat timing and clock reports |
 | `make bench`, `make mutants` | testbench and mutation check at both levels |
 | `make partition-synth` ... `partition-finish` | the partition flow, stage by stage, under `build/flow/tof_partition` |
-| `make partition-views` | LEF and slow, typical and fast Liberty of the partition, each corner merged from a grid of 15 models at different input and clock slews (`flow/scripts/characterize.sh`) |
+| `make partition-views` | LEF and slow, typical and fast Liberty of the partition, each corner merged from a grid of 15 models at different input and clock slews in each mode, with the arcs that `test_mode` changes conditional on it (`flow/scripts/characterize.sh`, `flow/scripts/mode_views.py`) |
 | `make top-synth` ... `top-finish` | the top flow on the partition's views |
 | `make top-eco` | the routed top repaired on its extracted parasitics, finished as the flow variant `eco`, whose GDS is the top's |
 | `make handoff` | the hand-off views of both levels in `build/handoff` (table below), with a manifest and a smoke test that reads each in OpenROAD and OpenSTA; `make handoff-selftest` shows the smoke test failing on damaged views |
@@ -163,7 +150,7 @@ Hand-off views, for both levels (LEVEL is `tof_partition` or `crowberry_tof`):
 |---|---|---|
 | GDS | `LEVEL.gds` | the level's final `eco/6_final.gds` (the top's includes the partitions) |
 | LEF abstract | `LEVEL.lef` | `flow/scripts/block_views.tcl` with `VIEW_LEF_ONLY=1` on the final database |
-| Liberty, slow, typ, fast | `LEVEL_CORNER.lib` | `flow/scripts/characterize.sh`, one corner at a time |
+| Liberty, slow, typ, fast | `LEVEL_CORNER.lib` | `flow/scripts/characterize.sh`, one corner at a time; the partition's in both modes, joined by `flow/scripts/mode_views.py`, the top's in func |
 | netlist | `LEVEL.v` | `scripts/handoff/netlist.tcl`, fill and decap left out |
 | SPEF per corner | `LEVEL_CORNER.spef` | `scripts/handoff/spef.tcl`, the extraction scaled as sign-off reads it |
 | SDC, func and shift | `LEVEL_MODE.sdc` | `scripts/handoff/write_sdc.tcl`, written flat |
