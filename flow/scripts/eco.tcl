@@ -31,12 +31,6 @@ set spef $::env(ECO_SPEF)
 set hold_list $::env(ECO_HOLD_LIST)
 set margin 0.05
 
-set ::clock_tree_built 1
-if {$mode eq "shift"} {
-  source constraints/$::env(DESIGN_NAME)/shift.sdc
-} else {
-  source $::env(FLOW_SDC)
-}
 source $::env(FLOW_SCRIPTS)/layer_rc.tcl
 
 # Parasitics as sign-off extracts them
@@ -47,6 +41,26 @@ if {$mode eq "shift"} {
 }
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner [corner_spef $spef $corner]
+}
+
+# Constraints on the extraction, then the extraction again
+# The port budgets count from the register nearest the mean clock arrival,
+# which the SDC picks when it is read. Read before the parasitics, it picked
+# bridge.cfg_valid[1] in shift, whose extracted arrival is 0.15 ns later than
+# that of sign-off's pick, and the hold of hwrite to slave.state_q[3] read
+# +0.163 ns here against +0.016 at sign-off (run T11's database). The SDC's loads are
+# timed only once the parasitics are read again.
+set ::clock_tree_built 1
+if {$mode eq "shift"} {
+  source constraints/$::env(DESIGN_NAME)/shift.sdc
+} else {
+  source $::env(FLOW_SDC)
+}
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner [file rootname $spef]_$corner.spef
+}
+foreach {key pin} [array get ::clock_arrival::chosen] {
+  puts "Port budgets from [lindex [split $key ,] 0] at [lindex [split $key ,] 1]"
 }
 
 source $::env(FLOW_SCRIPTS)/corner_slack.tcl
