@@ -61,15 +61,32 @@ partition-global-place: $(SRAM_VIEWS)
 # test_mode (flow/scripts/mode_views.py).
 partition-views: $(PARTITION_VIEWS)/tof_partition.lef
 
-$(PARTITION_VIEWS)/tof_partition.lef: $(PARTITION_VIEW_DB) $(SRAM_VIEWS) flow/scripts/block_views.tcl \
+PARTITION_LIBS = $(foreach corner,slow typ fast,$(PARTITION_VIEWS)/tof_partition_$(corner).lib)
+
+$(PARTITION_LIBS) &: $(PARTITION_VIEW_DB) $(SRAM_VIEWS) flow/scripts/block_views.tcl \
     flow/scripts/characterize.sh flow/scripts/merge_views.py flow/scripts/mode_views.py
 	mkdir -p $(PARTITION_VIEWS)
 	for corner in slow typ fast; do \
 	  flow/scripts/characterize.sh tof_partition $$corner $(PARTITION_VIEW_DB) $(PARTITION_VIEWS) "func shift" \
 	    > $(PARTITION_VIEWS)/$$corner.log 2>&1 || { tail -3 $(PARTITION_VIEWS)/$$corner.log; exit 1; }; \
 	done
-	VIEW_LEVEL=tof_partition VIEW_CORNER=slow VIEW_SOURCE=$(PARTITION_VIEW_DB) VIEW_DIR=$(PARTITION_VIEWS) \
+
+# The abstract writer gives no antenna areas, so flow/scripts/pin_antennas.tcl
+# adds them from the kit's cell LEFs. The LEF is made last, because the top's
+# flow takes it as the sign that all views are done.
+ANTENNA_CELL_LEFS = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+                    $(FLOW_HOME)/platforms/ihp-sg13g2/lef/$(SRAM).lef
+
+$(PARTITION_VIEWS)/tof_partition.lef: $(PARTITION_LIBS) $(PARTITION_VIEW_DB) flow/scripts/block_views.tcl \
+    flow/scripts/pin_antennas.tcl
+	mkdir -p $(PARTITION_VIEWS)/abstract
+	VIEW_LEVEL=tof_partition VIEW_CORNER=slow VIEW_SOURCE=$(PARTITION_VIEW_DB) VIEW_DIR=$(PARTITION_VIEWS)/abstract \
 	  VIEW_LEF_ONLY=1 openroad -no_init -threads 1 -exit flow/scripts/block_views.tcl > $(PARTITION_VIEWS)/lef.log 2>&1
+	ANTENNA_SOURCE=$(PARTITION_VIEW_DB) ANTENNA_LEFS="$(ANTENNA_CELL_LEFS)" \
+	  ANTENNA_LEF=$(PARTITION_VIEWS)/abstract/tof_partition.lef ANTENNA_OUTPUT=$@.part \
+	  openroad -no_init -no_splash -threads 1 -exit flow/scripts/pin_antennas.tcl > $(PARTITION_VIEWS)/antennas.log 2>&1 \
+	  || { tail -3 $(PARTITION_VIEWS)/antennas.log; exit 1; }
+	mv $@.part $@
 
 $(addprefix top-,$(FLOW_STAGES)): top-%: $(PARTITION_VIEWS)/tof_partition.lef
 	$(call renew_sdc,$(TOP_RESULTS),constraints/crowberry_tof)

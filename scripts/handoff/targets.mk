@@ -92,8 +92,11 @@ $(HANDOFF_TOP)/crowberry_tof_%.lib: $(TOP_INPUT)/6_final.odb $(TOP_INPUT)/6_fina
 	cp $(HANDOFF_WORK)/crowberry_tof/crowberry_tof_$*.lib $@
 
 # block_views.tcl scales the SPEF beside its source, so it is given links in
-# the work folder to keep the flow's results untouched.
-$(HANDOFF_TOP)/crowberry_tof.lef: $(TOP_INPUT)/6_final.odb $(TOP_INPUT)/6_final.spef flow/scripts/block_views.tcl
+# the work folder to keep the flow's results untouched. The antenna areas of
+# a net that reaches a partition pin take that pin's areas from the
+# partition's own abstract.
+$(HANDOFF_TOP)/crowberry_tof.lef: $(TOP_INPUT)/6_final.odb $(TOP_INPUT)/6_final.spef \
+    $(PARTITION_VIEW_INPUT)/tof_partition.lef flow/scripts/block_views.tcl flow/scripts/pin_antennas.tcl
 	mkdir -p $(HANDOFF_WORK) $(HANDOFF_TOP)
 	ln -sf $< $(HANDOFF_WORK)/crowberry_tof.odb
 	ln -sf $(TOP_INPUT)/6_final.spef $(HANDOFF_WORK)/crowberry_tof.spef
@@ -101,7 +104,12 @@ $(HANDOFF_TOP)/crowberry_tof.lef: $(TOP_INPUT)/6_final.odb $(TOP_INPUT)/6_final.
 	  VIEW_LEF_ONLY=1 $(OPENROAD_SESSION) flow/scripts/block_views.tcl > $(HANDOFF_WORK)/crowberry_tof_lef.log 2>&1 \
 	  || { tail -3 $(HANDOFF_WORK)/crowberry_tof_lef.log; exit 1; }
 	rm -f $(HANDOFF_WORK)/crowberry_tof.odb $(HANDOFF_WORK)/crowberry_tof.spef $(HANDOFF_WORK)/crowberry_tof_slow.spef
-	mv $(HANDOFF_WORK)/crowberry_tof.lef $@
+	ANTENNA_SOURCE=$< ANTENNA_LEFS="$(ANTENNA_CELL_LEFS) $(PARTITION_VIEW_INPUT)/tof_partition.lef" \
+	  ANTENNA_LEF=$(HANDOFF_WORK)/crowberry_tof.lef ANTENNA_OUTPUT=$@.part \
+	  $(OPENROAD_SESSION) flow/scripts/pin_antennas.tcl > $(HANDOFF_WORK)/crowberry_tof_antennas.log 2>&1 \
+	  || { tail -3 $(HANDOFF_WORK)/crowberry_tof_antennas.log; exit 1; }
+	rm $(HANDOFF_WORK)/crowberry_tof.lef
+	mv $@.part $@
 
 # SDC per mode, written flat
 $(HANDOFF_PARTITION)/tof_partition_%.sdc: $(PARTITION_INPUT)/6_final.odb \
