@@ -158,7 +158,7 @@ def check_liberty(handoff, level, corner, ports, tied, unread):
           f"{', '.join(sorted(exempt)) or 'none'}")
 
 
-def check_lef(handoff, level, ports):
+def check_lef(handoff, level, ports, unread):
     check = f"lef {level}"
     text = read_text(handoff, f"{level}/{level}.lef", check)
     if text is None:
@@ -178,10 +178,15 @@ def check_lef(handoff, level, ports):
         layers = set(re.findall(r"LAYER\s+(\w+)", pin_body))
         rects = [tuple(float(value) for value in rect)
                  for rect in re.findall(r"RECT\s+(-?[\d.]+)\s+(-?[\d.]+)\s+(-?[\d.]+)\s+(-?[\d.]+)", pin_body)]
-        pins[name] = {"use": use.group(1) if use else "SIGNAL", "layers": layers, "rects": rects}
+        direction = re.search(r"DIRECTION\s+(\w+)", pin_body)
+        areas = {kind: [float(value) for value in re.findall(r"ANTENNA" + kind + r"AREA\s+([-\d.eE+]+)", pin_body)]
+                 for kind in ("GATE", "DIFF")}
+        pins[name] = {"use": use.group(1) if use else "SIGNAL", "layers": layers, "rects": rects,
+                      "direction": direction.group(1) if direction else None, "areas": areas}
     missing = [name for name in ports if name not in pins or not pins[name]["rects"]]
     if missing:
         fail(check, f"{len(missing)} ports without a pin shape, such as {', '.join(missing[:4])}")
+    check_antennas(check, pins, unread)
     for supply, use in (("VDD", "POWER"), ("VSS", "GROUND")):
         pin = pins.get(supply)
         if not pin or pin["use"] != use or not pin["rects"]:
@@ -202,6 +207,30 @@ def check_lef(handoff, level, ports):
         fail(check, "no obstructions")
     print(f"{check}: {width:g} x {height:g} um, {len(pins)} pins, obstructions on {', '.join(layers)}")
     return width, height
+
+
+def check_antennas(check, pins, unread):
+    """Every signal pin has its gate area, every output its diffusion, and a read input a gate."""
+    signals = {name: pin for name, pin in pins.items() if pin["use"] not in ("POWER", "GROUND")}
+    without_gate = [name for name, pin in signals.items() if not pin["areas"]["GATE"]]
+    without_diff = [name for name, pin in signals.items()
+                    if pin["direction"] == "OUTPUT" and not any(value > 0 for value in pin["areas"]["DIFF"])]
+    negative = [name for name, pin in signals.items() if any(value < 0 for values in pin["areas"].values()
+                                                             for value in values)]
+    no_gate = [name for name, pin in signals.items() if pin["direction"] == "INPUT" and name not in unread
+               and pin["areas"]["GATE"] and max(pin["areas"]["GATE"]) == 0]
+    for names, message in ((without_gate, "signal pins without ANTENNAGATEAREA"),
+                           (without_diff, "outputs without ANTENNADIFFAREA"),
+                           (negative, "pins with a negative antenna area"),
+                           (no_gate, "inputs that the netlist reads with a gate area of 0")):
+        if names:
+            fail(check, f"{len(names)} {message}, such as {', '.join(sorted(names)[:4])}")
+    gates = [max(pin["areas"]["GATE"]) for pin in signals.values() if pin["areas"]["GATE"]]
+    diffs = [max(pin["areas"]["DIFF"]) for pin in signals.values() if pin["areas"]["DIFF"]]
+    if gates and diffs:
+        print(f"{check}: {len(signals)} signal pins, {len(gates)} with a gate area "
+              f"({sum(value > 0 for value in gates)} above 0, at most {max(gates):g} um2), {len(diffs)} with a "
+              f"diffusion area ({min(diffs):g} to {max(diffs):g} um2)")
 
 
 def count_scan_flops(text, module):
@@ -332,7 +361,7 @@ def main():
         ports, tied, unread = found if found else ({}, set(), set())
         for corner in CORNERS:
             check_liberty(handoff, level, corner, ports, tied, unread)
-        outlines[level] = check_lef(handoff, level, ports)
+        outlines[level] = check_lef(handoff, level, ports, unread)
         if text:
             flops, partitions = count_scan_flops(text, level)
             if level == "crowberry_tof" and netlists["tof_partition"]:
