@@ -86,6 +86,7 @@ $(PARTITION_VIEWS)/tof_partition.lef: $(PARTITION_LIBS) $(PARTITION_VIEW_DB) flo
 	  ANTENNA_LEF=$(PARTITION_VIEWS)/abstract/tof_partition.lef ANTENNA_OUTPUT=$@.part \
 	  openroad -no_init -no_splash -threads 1 -exit flow/scripts/pin_antennas.tcl > $(PARTITION_VIEWS)/antennas.log 2>&1 \
 	  || { tail -3 $(PARTITION_VIEWS)/antennas.log; exit 1; }
+	rm $(PARTITION_VIEWS)/abstract/tof_partition.lef
 	mv $@.part $@
 
 $(addprefix top-,$(FLOW_STAGES)): top-%: $(PARTITION_VIEWS)/tof_partition.lef

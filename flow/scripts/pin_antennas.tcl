@@ -27,7 +27,7 @@ foreach lef $::env(ANTENNA_LEFS) {
       }
       ANTENNAMODEL {
         if {[lindex $words 1] ne "OXIDE1"} {
-          utl::error FLW 990 "$lef: $macro/$pin has antenna model [lindex $words 1], which is not handled"
+          utl::error FLW 975 "$lef: $macro/$pin has antenna model [lindex $words 1], which is not handled"
         }
       }
       ANTENNAGATEAREA -
@@ -87,7 +87,7 @@ foreach bterm [$block getBTerms] {
   dict set pins [$bterm getName] [list $gate $diff $layer $direction]
 }
 if {[llength $unknown]} {
-  utl::error FLW 991 "no antenna areas for [llength [lsort -unique $unknown]] pins or masters,\
+  utl::error FLW 976 "no antenna areas for [llength [lsort -unique $unknown]] pins or masters,\
     such as [lrange [lsort -unique $unknown] 0 3]"
 }
 
@@ -100,14 +100,14 @@ set pin ""
 set written [dict create]
 foreach line $lines {
   if {[string match *ANTENNA* $line]} {
-    utl::error FLW 992 "$::env(ANTENNA_LEF) already has antenna areas: $line"
+    utl::error FLW 977 "$::env(ANTENNA_LEF) already has antenna areas: $line"
   }
   puts $output $line
   if {[regexp {^\s*PIN\s+(\S+)\s*$} $line -> name]} {
     set pin $name
   } elseif {$pin ne "" && [regexp {^\s*USE\s+(SIGNAL|CLOCK)\s*;} $line]} {
     if {![dict exists $pins $pin]} {
-      utl::error FLW 993 "the abstract's pin $pin is not a signal pin of the database"
+      utl::error FLW 978 "the abstract's pin $pin is not a signal pin of the database"
     }
     lassign [dict get $pins $pin] gate diff layer direction
     if {$diff > 0} {
@@ -122,7 +122,7 @@ foreach line $lines {
 close $output
 set skipped [lmap name [dict keys $pins] { expr {[dict exists $written $name] ? [continue] : $name} }]
 if {[llength $skipped]} {
-  utl::error FLW 994 "[llength $skipped] signal pins are not in the abstract, such as [lrange $skipped 0 3]"
+  utl::error FLW 979 "[llength $skipped] signal pins are not in the abstract, such as [lrange $skipped 0 3]"
 }
 
 # summary for the log
