@@ -42,6 +42,19 @@ if {$level eq "crowberry_tof"} {
   delete_generated_clock [get_clocks {clk_half clk_bx}]
 }
 
+# In shift the host mux passes the clk_fast port to the hclk registers and
+# hclk carries no clock. clocks.sdc cuts that mux input for func, so it is
+# opened again here, or the AHB and scan ports would have no arcs in shift.
+# The hclk input is cut instead: the case analysis on the select leaves its
+# arc in place, and the data slew on hclk would reach the clock-to-output
+# arcs of the AHB outputs.
+if {$level eq "crowberry_tof" && $mode eq "shift"} {
+  delete_clock [get_clocks hclk]
+  set host_mux [get_cells -hierarchical -filter "ref_name == sg13g2_mux2_2" *host_mux*]
+  unset_disable_timing -from A1 -to X $host_mux
+  set_disable_timing -from A0 -to X $host_mux
+}
+
 # The model's setup and hold values would lose the clock uncertainty, which
 # the level above applies again on its own clocks.
 set_clock_uncertainty 0 [all_clocks]

@@ -14,8 +14,22 @@ modes=${5:-func}
 
 # Slews at the data inputs and at the clock ports. The top's nets into a
 # partition reach 1.6 ns at the slow corner, and its clock pins 0.2 ns.
-data_slews=(0.02 0.15 0.4 0.9 1.8)
-clock_slews=(0.03 0.15 0.35)
+# VIEW_GRID=ci takes the middle point of the full grid alone, for CI's
+# checks, which read the arcs and pins of a view but not its accuracy.
+case ${VIEW_GRID:-full} in
+  full)
+    data_slews=(0.02 0.15 0.4 0.9 1.8)
+    clock_slews=(0.03 0.15 0.35)
+    ;;
+  ci)
+    data_slews=(0.4)
+    clock_slews=(0.15)
+    ;;
+  *)
+    echo "characterize: VIEW_GRID is '$VIEW_GRID', not full or ci"
+    exit 1
+    ;;
+esac
 jobs=${VIEW_JOBS:-4}
 
 join() { local IFS=,; echo "$*"; }

@@ -82,12 +82,13 @@ $(HANDOFF_TOP)/crowberry_tof_fast.spef &: $(TOP_INPUT)/6_final.spef flow/scripts
 	SPEF_LEVEL=crowberry_tof SPEF_SOURCE=$< SPEF_DIR=$(HANDOFF_TOP) $(OPENROAD_SESSION) scripts/handoff/spef.tcl
 
 # The top's timing model, made like the partition's: each corner merged from
-# a grid of input slews, with setup and hold timed under the derates
+# a grid of input slews in each mode, with setup and hold timed under the
+# derates, and the arcs that test_mode changes conditional on it
 $(HANDOFF_TOP)/crowberry_tof_%.lib: $(TOP_INPUT)/6_final.odb $(TOP_INPUT)/6_final.spef \
     $(PARTITION_VIEW_INPUT)/tof_partition_%.lib constraints/crowberry_tof/clocks.sdc constraints/derates.sdc \
-    flow/scripts/characterize.sh flow/scripts/block_views.tcl flow/scripts/merge_views.py
+    flow/scripts/characterize.sh flow/scripts/block_views.tcl flow/scripts/merge_views.py flow/scripts/mode_views.py
 	mkdir -p $(HANDOFF_WORK)/crowberry_tof $(HANDOFF_TOP)
-	VIEW_JOBS=$(HANDOFF_THREADS) flow/scripts/characterize.sh crowberry_tof $* $< $(HANDOFF_WORK)/crowberry_tof \
+	VIEW_JOBS=$(HANDOFF_THREADS) flow/scripts/characterize.sh crowberry_tof $* $< $(HANDOFF_WORK)/crowberry_tof "func shift" \
 	  > $(HANDOFF_WORK)/crowberry_tof_$*_model.log 2>&1 || { tail -3 $(HANDOFF_WORK)/crowberry_tof_$*_model.log; exit 1; }
 	cp $(HANDOFF_WORK)/crowberry_tof/crowberry_tof_$*.lib $@
 
