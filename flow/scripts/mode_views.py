@@ -17,6 +17,7 @@ from pathlib import Path
 CONDITION = "test_mode"
 PIN = re.compile(r'^\s*pin\("([^"]+)"\)\s*\{\s*$')
 TIMING = re.compile(r"^\s*timing\(\)\s*\{\s*$")
+CLOCK = re.compile(r"^\s*clock\s*:\s*true\s*;\s*$")
 
 
 def fail(message):
@@ -105,6 +106,7 @@ def main():
 
     output = []
     pins = []
+    clock_pins = []
     arcs = 0
     condition_pin = False
     for a, b in zip(func, shift):
@@ -114,8 +116,15 @@ def main():
             output.append(a[1])
             continue
         _, pin, head, own, timings, tail = a
-        if b[1] != pin or b[3] != own:
-            fail(f"pin {pin} differs between the views outside its arcs")
+        if b[1] != pin:
+            fail(f"the views have pins {pin} and {b[1]} in one place")
+        # A clock port of one mode only (the top's hclk, which carries no
+        # clock in shift) keeps its clock attribute from the mode that has it.
+        if b[3] != own:
+            if [line for line in b[3] if not CLOCK.match(line)] != [line for line in own if not CLOCK.match(line)]:
+                fail(f"pin {pin} differs between the views outside its arcs")
+            own = own if len(own) > len(b[3]) else b[3]
+            clock_pins.append(pin)
         if pin == CONDITION:
             condition_pin = attribute(own, "direction") == "input"
         output.append(head)
@@ -149,6 +158,8 @@ def main():
     Path(args.output).write_text("\n".join(output) + "\n")
     listed = ", ".join(pins) if pins else "none"
     print(f"mode_views: {args.output}: {arcs} arcs conditional on {CONDITION} at {len(pins)} pins ({listed})")
+    if clock_pins:
+        print(f"mode_views: clock in one mode only: {', '.join(clock_pins)}")
 
 
 if __name__ == "__main__":

@@ -34,7 +34,7 @@ TOP_HANDOFF = $(addprefix $(HANDOFF_TOP)/crowberry_tof,.gds .v .lef _scan.stil \
                 $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef) \
                 $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc))
 
-.PHONY: handoff handoff-smoke handoff-selftest handoff-multicycle
+.PHONY: handoff handoff-smoke handoff-selftest handoff-multicycle handoff-modes
 
 handoff: $(HANDOFF)/MANIFEST
 	$(MAKE) --no-print-directory handoff-smoke HANDOFF=$(HANDOFF)
@@ -157,3 +157,7 @@ handoff-selftest:
 # The integration notes' multicycle lines for the top's models
 handoff-multicycle: $(TOP_HANDOFF)
 	bash scripts/handoff/multicycle.sh $(HANDOFF)
+
+# The top's joined models against each mode's own
+handoff-modes: $(TOP_HANDOFF)
+	bash scripts/handoff/mode_check.sh $(HANDOFF) $(HANDOFF_WORK)/crowberry_tof
