@@ -59,17 +59,28 @@ partition-global-place: $(SRAM_VIEWS)
 # hands the partition's flops the reset ports directly, so each corner is
 # characterized in both modes and the arcs that differ are conditional on
 # test_mode (flow/scripts/mode_views.py).
+# VIEW_GRID=ci characterizes one slew point for CI's early checks. Views
+# left by the other grid are made again, so that a full run never reads CI's
+# views; a folder without a grid file holds full views.
 partition-views: $(PARTITION_VIEWS)/tof_partition.lef
+
+VIEW_GRID ?= full
+ifneq ($(shell cat $(PARTITION_VIEWS)/grid 2> /dev/null || echo full),$(VIEW_GRID))
+$(PARTITION_VIEWS)/tof_partition.lef: view-grid-changed
+endif
+.PHONY: view-grid-changed
 
 $(PARTITION_VIEWS)/tof_partition.lef: $(PARTITION_VIEW_DB) $(SRAM_VIEWS) flow/scripts/block_views.tcl \
     flow/scripts/characterize.sh flow/scripts/merge_views.py flow/scripts/mode_views.py
 	mkdir -p $(PARTITION_VIEWS)
+	rm -f $(PARTITION_VIEWS)/grid
 	for corner in slow typ fast; do \
-	  flow/scripts/characterize.sh tof_partition $$corner $(PARTITION_VIEW_DB) $(PARTITION_VIEWS) "func shift" \
+	  VIEW_GRID=$(VIEW_GRID) flow/scripts/characterize.sh tof_partition $$corner $(PARTITION_VIEW_DB) $(PARTITION_VIEWS) "func shift" \
 	    > $(PARTITION_VIEWS)/$$corner.log 2>&1 || { tail -3 $(PARTITION_VIEWS)/$$corner.log; exit 1; }; \
 	done
 	VIEW_LEVEL=tof_partition VIEW_CORNER=slow VIEW_SOURCE=$(PARTITION_VIEW_DB) VIEW_DIR=$(PARTITION_VIEWS) \
 	  VIEW_LEF_ONLY=1 openroad -no_init -threads 1 -exit flow/scripts/block_views.tcl > $(PARTITION_VIEWS)/lef.log 2>&1
+	echo $(VIEW_GRID) > $(PARTITION_VIEWS)/grid
 
 $(addprefix top-,$(FLOW_STAGES)): top-%: $(PARTITION_VIEWS)/tof_partition.lef
 	$(call renew_sdc,$(TOP_RESULTS),constraints/crowberry_tof)

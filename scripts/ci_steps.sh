@@ -44,9 +44,10 @@ step xcheck make xcheck
 step xcheck-selftest make xcheck-selftest
 
 # constraints before routing: the partition on its placed database, the top
-# on its synthesized netlist, which reads the placed partition's views
+# on its synthesized netlist, which reads the placed partition's views of
+# one slew point (VIEW_GRID=ci), since these checks need their arcs and pins only
 step early-partition make early-partition JOBS="$JOBS"
-step top-synth make top-synth NUM_CORES="$JOBS" PARTITION_VIEW_DB="$placed"
+step top-synth make top-synth NUM_CORES="$JOBS" PARTITION_VIEW_DB="$placed" VIEW_GRID=ci
 step early-top make early-top JOBS="$JOBS"
 
 echo "failed steps: ${failures[*]:-none}"

@@ -36,6 +36,12 @@ def main():
     args = parser.parse_args()
     data_slews = [float(value) for value in args.data_slews.split(",")]
     clock_slews = [float(value) for value in args.clock_slews.split(",")]
+    # A grid of one point gives tables of one point, which OpenSTA holds
+    # constant. A repeated slew would make a table that cannot be
+    # interpolated, so the slews must rise strictly.
+    for slews in (data_slews, clock_slews):
+        if any(b <= a for a, b in zip(slews, slews[1:])):
+            fail(f"slews {slews} do not rise strictly")
 
     models = {}
     for d in range(len(data_slews)):
