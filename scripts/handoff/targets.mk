@@ -38,6 +38,7 @@ TOP_HANDOFF = $(addprefix $(HANDOFF_TOP)/crowberry_tof,.gds .v .lef _scan.stil \
 
 handoff: $(HANDOFF)/MANIFEST
 	$(MAKE) --no-print-directory handoff-smoke HANDOFF=$(HANDOFF)
+	$(MAKE) --no-print-directory handoff-modes HANDOFF=$(HANDOFF)
 
 # MANIFEST
 $(HANDOFF)/MANIFEST: $(PARTITION_HANDOFF) $(TOP_HANDOFF)
