@@ -59,17 +59,27 @@ partition-global-place: $(SRAM_VIEWS)
 # hands the partition's flops the reset ports directly, so each corner is
 # characterized in both modes and the arcs that differ are conditional on
 # test_mode (flow/scripts/mode_views.py).
+# VIEW_GRID=ci characterizes one slew point for CI's early checks. Views
+# left by the other grid are made again, so that a full run never reads CI's
+# views; a folder without a grid file holds full views.
 partition-views: $(PARTITION_VIEWS)/tof_partition.lef
 
 PARTITION_LIBS = $(foreach corner,slow typ fast,$(PARTITION_VIEWS)/tof_partition_$(corner).lib)
+VIEW_GRID ?= full
+ifneq ($(shell cat $(PARTITION_VIEWS)/grid 2> /dev/null || echo full),$(VIEW_GRID))
+$(PARTITION_LIBS): view-grid-changed
+endif
+.PHONY: view-grid-changed
 
 $(PARTITION_LIBS) &: $(PARTITION_VIEW_DB) $(SRAM_VIEWS) flow/scripts/block_views.tcl \
     flow/scripts/characterize.sh flow/scripts/merge_views.py flow/scripts/mode_views.py
 	mkdir -p $(PARTITION_VIEWS)
+	rm -f $(PARTITION_VIEWS)/grid
 	for corner in slow typ fast; do \
-	  flow/scripts/characterize.sh tof_partition $$corner $(PARTITION_VIEW_DB) $(PARTITION_VIEWS) "func shift" \
+	  VIEW_GRID=$(VIEW_GRID) flow/scripts/characterize.sh tof_partition $$corner $(PARTITION_VIEW_DB) $(PARTITION_VIEWS) "func shift" \
 	    > $(PARTITION_VIEWS)/$$corner.log 2>&1 || { tail -3 $(PARTITION_VIEWS)/$$corner.log; exit 1; }; \
 	done
+	echo $(VIEW_GRID) > $(PARTITION_VIEWS)/grid
 
 # The abstract writer gives no antenna areas, so flow/scripts/pin_antennas.tcl
 # adds them from the kit's cell LEFs. The LEF is made last, because the top's

@@ -34,10 +34,11 @@ TOP_HANDOFF = $(addprefix $(HANDOFF_TOP)/crowberry_tof,.gds .v .lef _scan.stil \
                 $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef) \
                 $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc))
 
-.PHONY: handoff handoff-smoke handoff-selftest handoff-multicycle
+.PHONY: handoff handoff-smoke handoff-selftest handoff-multicycle handoff-modes
 
 handoff: $(HANDOFF)/MANIFEST
 	$(MAKE) --no-print-directory handoff-smoke HANDOFF=$(HANDOFF)
+	$(MAKE) --no-print-directory handoff-modes HANDOFF=$(HANDOFF)
 
 # MANIFEST
 $(HANDOFF)/MANIFEST: $(PARTITION_HANDOFF) $(TOP_HANDOFF)
@@ -82,12 +83,13 @@ $(HANDOFF_TOP)/crowberry_tof_fast.spef &: $(TOP_INPUT)/6_final.spef flow/scripts
 	SPEF_LEVEL=crowberry_tof SPEF_SOURCE=$< SPEF_DIR=$(HANDOFF_TOP) $(OPENROAD_SESSION) scripts/handoff/spef.tcl
 
 # The top's timing model, made like the partition's: each corner merged from
-# a grid of input slews, with setup and hold timed under the derates
+# a grid of input slews in each mode, with setup and hold timed under the
+# derates, and the arcs that test_mode changes conditional on it
 $(HANDOFF_TOP)/crowberry_tof_%.lib: $(TOP_INPUT)/6_final.odb $(TOP_INPUT)/6_final.spef \
     $(PARTITION_VIEW_INPUT)/tof_partition_%.lib constraints/crowberry_tof/clocks.sdc constraints/derates.sdc \
-    flow/scripts/characterize.sh flow/scripts/block_views.tcl flow/scripts/merge_views.py
+    flow/scripts/characterize.sh flow/scripts/block_views.tcl flow/scripts/merge_views.py flow/scripts/mode_views.py
 	mkdir -p $(HANDOFF_WORK)/crowberry_tof $(HANDOFF_TOP)
-	VIEW_JOBS=$(HANDOFF_THREADS) flow/scripts/characterize.sh crowberry_tof $* $< $(HANDOFF_WORK)/crowberry_tof \
+	VIEW_JOBS=$(HANDOFF_THREADS) VIEW_GRID=full flow/scripts/characterize.sh crowberry_tof $* $< $(HANDOFF_WORK)/crowberry_tof "func shift" \
 	  > $(HANDOFF_WORK)/crowberry_tof_$*_model.log 2>&1 || { tail -3 $(HANDOFF_WORK)/crowberry_tof_$*_model.log; exit 1; }
 	cp $(HANDOFF_WORK)/crowberry_tof/crowberry_tof_$*.lib $@
 
@@ -164,3 +166,7 @@ handoff-selftest:
 # The integration notes' multicycle lines for the top's models
 handoff-multicycle: $(TOP_HANDOFF)
 	bash scripts/handoff/multicycle.sh $(HANDOFF)
+
+# The top's joined models against each mode's own
+handoff-modes: $(TOP_HANDOFF)
+	bash scripts/handoff/mode_check.sh $(HANDOFF) $(HANDOFF_WORK)/crowberry_tof
