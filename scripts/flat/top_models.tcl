@@ -126,10 +126,12 @@ if {[llength $inputs] < 2 || [llength $outputs] < 2} { stop "no ports to compare
 # (the partition check found the first search through a pin in shift slow).
 find_timing_paths -path_delay min_max -group_path_count 1 -endpoint_path_count 1
 
-# worst PATHS: slack of the worst path, or "none"
-proc worst {paths} {
+# worst PATHS END: slack, check and clock at END (startpoint or endpoint) of
+# the worst path, or an empty slack
+proc worst {paths {end endpoint}} {
   set found ""
   set role ""
+  set clock ""
   foreach path $paths {
     set slack [get_property $path slack]
     if {![string is double -strict $slack]} { stop "unparsed slack '$slack'" }
@@ -137,19 +139,26 @@ proc worst {paths} {
     if {$found eq "" || $slack < $found} {
       set found $slack
       set role [$path check_role]
+      set clock [get_name [get_property $path ${end}_clock]]
     }
   }
-  return [list $found $role]
+  return [list $found $role $clock]
 }
 
-# Each clock in turn, with a zero delay on every port against it. Setup and
-# hold then read as the arc values, period minus slack and minus slack, and
-# clock-to-output as period minus setup slack and as hold slack, all from
-# the clock's edge at its port.
+# Each port clock in turn, with a zero delay on every port against it, no
+# reference pin. A port delay against a divided clock would count from that
+# clock's own source, after the divider (0.8 ns later at the slow corner),
+# so the divided clocks are timed as the family of their port clock. Their
+# edges fall on its edges, so setup is timed over its period and hold on the
+# same edge, as in the model: setup and hold read as the period minus slack
+# and as minus slack, clock-to-output as the period minus setup slack and as
+# hold slack.
 set rows {}
 foreach clock [all_clocks] {
-  set clock_name [get_name $clock]
+  if {[$clock is_generated]} continue
   set related [port_clock $clock]
+  set family [lmap other [all_clocks] { expr {[port_clock $other] eq $related ? $other : [continue]} }]
+  set family_names [lmap other $family { get_name $other }]
   set period [get_property $clock period]
   set_input_delay 0 -clock $clock $inputs
   set_output_delay 0 -clock $clock $outputs
@@ -157,11 +166,11 @@ foreach clock [all_clocks] {
     set name [get_full_name $port]
     foreach transition {rise fall} {
       foreach delay {max min} {
-        lassign [worst [find_timing_paths -${transition}_from $port -to $clock -path_delay $delay \
-                          -group_path_count 1 -endpoint_path_count 1]] slack role
+        lassign [worst [find_timing_paths -${transition}_from $port -to $family -path_delay $delay \
+                          -group_path_count 1 -endpoint_path_count 1]] slack role capture
         if {$slack eq ""} continue
         set value [expr {$delay eq "max" ? $period - $slack : -$slack}]
-        lappend rows [list $name input $delay $related $transition $value $role $clock_name]
+        lappend rows [list $name input $delay $related $transition $value $role $capture]
       }
     }
   }
@@ -169,16 +178,17 @@ foreach clock [all_clocks] {
     set name [get_full_name $port]
     foreach transition {rise fall} {
       foreach delay {max min} {
-        lassign [worst [find_timing_paths -from $clock -${transition}_to $port -path_delay $delay \
-                          -group_path_count 1 -endpoint_path_count 1]] slack role
+        lassign [worst [find_timing_paths -from $family -${transition}_to $port -path_delay $delay \
+                          -group_path_count 1 -endpoint_path_count 1] startpoint] slack role launch
         if {$slack eq ""} continue
         set value [expr {$delay eq "max" ? $period - $slack : $slack}]
-        lappend rows [list $name output $delay $related $transition $value $role $clock_name]
+        lappend rows [list $name output $delay $related $transition $value $role $launch]
       }
     }
   }
   unset_input_delay -clock $clock $inputs
   unset_output_delay -clock $clock $outputs
+  puts "INFO $related: clocks $family_names"
 }
 
 # every port, with a row "none" where neither check is timed
