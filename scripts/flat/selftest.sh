@@ -139,5 +139,60 @@ run "$base/boundary_references.log" env BOUNDARY_SIDE=flat BOUNDARY_CSV="$base/b
   sta -no_splash -exit scripts/flat/boundary.tcl
 expect boundary-references 2 "$base/boundary_references.log" "names no reference pin"
 
+# the top's models: none at a corner, a func-only model asked for shift, and
+# one input whose setup arc reads 0.2 ns better than the model it came from
+run "$base/top_models_missing.log" env FLAT_OUT="$base/top_models" FLAT_TOP_MODEL_SLOW="$base/none.lib" \
+  scripts/flat/top_models.sh func slow
+expect top-models-missing 2 "$base/top_models_missing.log" "^ERROR cannot read the slow model .*none\.lib"
+awk '/when *: *"!?test_mode"/ { next } { print }' "${FLAT_TOP_MODEL//CORNER/slow}" > "$base/func_only_slow.lib"
+run "$base/top_models_shift.log" env FLAT_OUT="$base/top_models" FLAT_TOP_MODEL_SLOW="$base/func_only_slow.lib" \
+  scripts/flat/top_models.sh shift slow
+expect top-models-func-only 2 "$base/top_models_shift.log" "does not cover shift"
+
+# Every value of the setup arcs of hsel, rise and fall, in each mode's
+# arcs, is lowered by 0.2 ns.
+awk '
+  /^ *pin\("/ { inside = ($0 ~ /pin\("hsel"\)/); setup = 0 }
+  inside && /timing_type *: *setup_rising/ { setup = 1 }
+  inside && /timing_type *: *hold_rising/ { setup = 0 }
+  inside && /^ *timing\(\)/ { setup = 0 }
+  inside && setup && /values\(/ {
+    line = $0
+    out = ""
+    while (match(line, /-?[0-9]+\.[0-9]+/)) {
+      out = out substr(line, 1, RSTART - 1) sprintf("%.5f", substr(line, RSTART, RLENGTH) - 0.2)
+      line = substr(line, RSTART + RLENGTH)
+      planted++
+    }
+    $0 = out line
+  }
+  { print }
+  END { if (!planted) exit 1 }' "${FLAT_TOP_MODEL//CORNER/slow}" > "$base/optimistic_slow.lib"
+if [ $? -eq 0 ]; then
+  FLAT_OUT=$base/top_models run "$base/top_models_optimistic.log" env FLAT_TOP_MODEL_SLOW="$base/optimistic_slow.lib" \
+    scripts/flat/top_models.sh func slow
+  expect top-models-optimistic 1 "$base/top_models_optimistic.log" "^FAIL top models func slow setup"
+  if awk '$1 == "hsel" && $2 == "setup" { found = 1; exit !($NF > 0.06) } END { if (!found) exit 1 }' \
+       "$base/top_models/top_models_func_slow.rpt"; then
+    echo "self-test top-models-optimistic-port: hsel reads $(awk '$1 == "hsel" && $2 == "setup" { print $NF }' \
+      "$base/top_models/top_models_func_slow.rpt") ns better than flat"
+  else
+    echo "SELF-TEST FAILED top-models-optimistic-port: hsel setup is not over the tolerance in $base/top_models/top_models_func_slow.rpt"
+    failures=$((failures + 1))
+  fi
+else
+  echo "SELF-TEST FAILED top-models-optimistic: no setup arc of hsel in ${FLAT_TOP_MODEL//CORNER/slow}"
+  failures=$((failures + 1))
+fi
+
+# a model arc that flat timing does not time
+printf 'port,direction,delay,clock,transition,value_ns,check,timing_clock\nhsel,input,max,hclk,rise,0.5000,setup,hclk\nhsel,input,min,hclk,rise,0.2000,hold,hclk\n' \
+  > "$base/top_models_model.csv"
+printf 'port,direction,delay,clock,transition,value_ns,check,timing_clock\nhsel,input,max,hclk,rise,0.5000,setup,hclk\n' \
+  > "$base/top_models_flat.csv"
+run "$base/top_models_untimed.log" python3 scripts/flat/top_models_compare.py "$base/top_models_model.csv" \
+  "$base/top_models_flat.csv" 0.06 planted "$base/top_models_untimed.rpt"
+expect top-models-untimed 1 "$base/top_models_untimed.log" "hsel input min against hclk \(rise\) timed on one side only"
+
 echo "$failures self-tests failed"
 [ "$failures" -eq 0 ]
