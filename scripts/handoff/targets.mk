@@ -73,13 +73,24 @@ $(HANDOFF_PARTITION)/tof_partition.v $(HANDOFF_TOP)/crowberry_tof.v:
 	mv $@.part $@
 
 # parasitics per corner
-$(HANDOFF_PARTITION)/tof_partition_slow.spef $(HANDOFF_PARTITION)/tof_partition_typ.spef \
-$(HANDOFF_PARTITION)/tof_partition_fast.spef &: $(PARTITION_INPUT)/6_final.spef flow/scripts/parasitics.tcl scripts/handoff/spef.tcl
-	SPEF_LEVEL=tof_partition SPEF_SOURCE=$< SPEF_DIR=$(HANDOFF_PARTITION) $(OPENROAD_SESSION) scripts/handoff/spef.tcl
+# Each level's SPEF is the sign-off command's own extraction of that corner,
+# which its timing read, copied as it is. Its names use the divider "|", since
+# the flat netlists keep "/" inside net names.
+signoff_spef = $(CURDIR)/build/signoff/$(1)/parasitics/$(SIGNOFF_CORNER_$(2)).spef
+SIGNOFF_CORNER_slow = slow_1p08V_125C
+SIGNOFF_CORNER_typ = typ_1p20V_25C
+SIGNOFF_CORNER_fast = fast_1p32V_m40C
+SIGNOFF_SPEF_INPUTS = $(foreach level,$(LEVELS),$(foreach corner,$(HANDOFF_CORNERS),$(call signoff_spef,$(level),$(corner))))
 
-$(HANDOFF_TOP)/crowberry_tof_slow.spef $(HANDOFF_TOP)/crowberry_tof_typ.spef \
-$(HANDOFF_TOP)/crowberry_tof_fast.spef &: $(TOP_INPUT)/6_final.spef flow/scripts/parasitics.tcl scripts/handoff/spef.tcl
-	SPEF_LEVEL=crowberry_tof SPEF_SOURCE=$< SPEF_DIR=$(HANDOFF_TOP) $(OPENROAD_SESSION) scripts/handoff/spef.tcl
+$(SIGNOFF_SPEF_INPUTS):
+	@echo "ERROR: $@ is missing. The sign-off run of the level (signoff run signoff/LEVEL.toml, in make signoff) extracts it."
+	@exit 1
+
+$(foreach level,$(LEVELS),$(foreach corner,$(HANDOFF_CORNERS),\
+  $(eval $(HANDOFF)/$(level)/$(level)_$(corner).spef: $(call signoff_spef,$(level),$(corner)))))
+
+$(foreach level,$(LEVELS),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(level)/$(level)_$(corner).spef)):
+	$(copy_view)
 
 # The top's timing model, made like the partition's: each corner merged from
 # a grid of input slews, with setup and hold timed under the derates

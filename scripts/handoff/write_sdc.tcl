@@ -14,8 +14,27 @@ foreach corner {slow typ fast} {
   }
 }
 read_db $::env(SDC_SOURCE)
+
+# The flow's database escapes the "/" in flat names made under a kept module.
+# The sign-off command's export unescapes them when the database mixes both
+# forms, and extracts from that, so the same is done here before the SPEF is
+# read. The written SDC gives either form as the same text.
+set block [ord::get_db_block]
+set named [concat [$block getInsts] [$block getNets]]
+if {[lsearch -regexp [lmap object $named { $object getName }] {[^\\]/}] >= 0} {
+  foreach object $named {
+    if {[regsub -all {\\/} [$object getName] / plain]} { $object rename $plain }
+  }
+}
+
+# The SPEF's divider is "|" because the database's flat net names hold "/".
+# The network takes the file's divider while it reads, as sign-off does, so
+# that such a name is not split into a hierarchical path.
 foreach corner {slow typ fast} {
-  read_spef -corner $corner $view_dir/${level}_$corner.spef
+  set spef $view_dir/${level}_$corner.spef
+  sta::set_path_divider [lindex [exec grep -m1 {^\*DIVIDER} $spef] 1]
+  read_spef -corner $corner $spef
+  sta::set_path_divider /
 }
 
 set ::clock_tree_built 1
