@@ -66,12 +66,18 @@ fi
 
 step signoff_crowberry_tof $signoff run signoff/crowberry_tof.toml --record -j "$jobs" || status=1
 
-# the flat checks, the hand-off views and the hand-off reports beside each other
+# the flat checks, then the hand-off views, beside the hand-off reports
+# The hand-off's flat read compares its figures with the flat check's
+# reports, so the hand-off waits for the flat check.
 pids=()
-for name in flat_check handoff handoff_reports; do
-  step $name $make ${name//_/-} > "$logs/$name.out" 2>&1 &
-  pids+=($!)
-done
+{
+  step flat_check $make flat-check > "$logs/flat_check.out" 2>&1
+  flat=$?
+  step handoff $make handoff > "$logs/handoff.out" 2>&1 && [ $flat -eq 0 ]
+} &
+pids+=($!)
+step handoff_reports $make handoff-reports > "$logs/handoff_reports.out" 2>&1 &
+pids+=($!)
 step top_check $make top-check || status=1
 step scan_top $make scan-top || status=1
 step held_check $make held-check || status=1

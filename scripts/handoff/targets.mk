@@ -34,10 +34,13 @@ TOP_HANDOFF = $(addprefix $(HANDOFF_TOP)/crowberry_tof,.gds .v .lef _scan.stil \
                 $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef) \
                 $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc))
 
-.PHONY: handoff handoff-smoke handoff-selftest handoff-multicycle
+.PHONY: handoff handoff-smoke handoff-selftest handoff-multicycle handoff-flat-read handoff-flat-read-selftest
 
 handoff: $(HANDOFF)/MANIFEST
-	$(MAKE) --no-print-directory handoff-smoke HANDOFF=$(HANDOFF)
+	status=0; \
+	$(MAKE) --no-print-directory handoff-smoke HANDOFF=$(HANDOFF) || status=1; \
+	$(MAKE) --no-print-directory handoff-flat-read HANDOFF=$(HANDOFF) || status=1; \
+	exit $$status
 
 # MANIFEST
 $(HANDOFF)/MANIFEST: $(PARTITION_HANDOFF) $(TOP_HANDOFF)
@@ -159,6 +162,21 @@ $(HANDOFF_TOP)/crowberry_tof_scan.stil: $(HANDOFF_TOP)/crowberry_tof.v $(HANDOFF
 # Every view read back in OpenROAD and OpenSTA
 handoff-smoke:
 	HANDOFF_THREADS=$(HANDOFF_THREADS) scripts/handoff/smoke.sh $(HANDOFF)
+
+# Both levels' netlists and SPEF read flat, every driver annotated, and the
+# worst slack of each mode and clock pair against the flat check's reports.
+# The two read the same netlists and extraction, so they differ only in the
+# reports' rounding to 1 ps.
+READ_TOLERANCE ?= 0.001
+READ_ENV = $(FLAT_ENV) READ_FLAT_REPORTS=$(FLAT_OUT) READ_TOLERANCE=$(READ_TOLERANCE)
+
+handoff-flat-read: $(FLAT_SRAM_SLOW) $(FLAT_SRAM_FAST)
+	$(READ_ENV) bash scripts/handoff/flat_read.sh $(HANDOFF) $(HANDOFF)/flat_read
+
+# The flat read must fail on a SPEF with one net left out and on a flat
+# check figure moved outside the tolerance.
+handoff-flat-read-selftest: $(FLAT_SRAM_SLOW) $(FLAT_SRAM_FAST)
+	$(READ_ENV) bash scripts/handoff/flat_read_selftest.sh $(HANDOFF) $(HANDOFF)/flat_read_selftest
 
 # The smoke test must fail on a copy with one view removed and one truncated.
 handoff-selftest:
