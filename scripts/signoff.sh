@@ -66,19 +66,28 @@ fi
 
 step signoff_crowberry_tof $signoff run signoff/crowberry_tof.toml --record -j "$jobs" || status=1
 
-# the flat checks, the hand-off views and the hand-off reports beside each other
+# the hand-off views, the flat checks and the flat read of the hand-off in
+# turn, beside the hand-off reports
+# The flat check compares the top's hand-off models with flat timing, and the
+# flat read compares its figures with the flat check's reports.
 pids=()
-for name in flat_check handoff handoff_reports; do
-  step $name $make ${name//_/-} > "$logs/$name.out" 2>&1 &
-  pids+=($!)
-done
+{
+  result=0
+  step handoff $make handoff HANDOFF_THREADS=6 > "$logs/handoff.out" 2>&1 || result=1
+  step flat_check $make flat-check > "$logs/flat_check.out" 2>&1 || result=1
+  step handoff_flat_read $make handoff-flat-read > "$logs/handoff_flat_read.out" 2>&1 || result=1
+  exit $result
+} &
+pids+=($!)
+step handoff_reports $make handoff-reports > "$logs/handoff_reports.out" 2>&1 &
+pids+=($!)
 step top_check $make top-check || status=1
 step scan_top $make scan-top || status=1
 step held_check $make held-check || status=1
 for pid in "${pids[@]}"; do
   wait "$pid" || status=1
 done
-for name in flat_check handoff handoff_reports; do
+for name in handoff flat_check handoff_flat_read handoff_reports; do
   cat "$logs/$name.out"
 done
 

@@ -34,11 +34,15 @@ TOP_HANDOFF = $(addprefix $(HANDOFF_TOP)/crowberry_tof,.gds .v .lef _scan.stil \
                 $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef) \
                 $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc))
 
-.PHONY: handoff handoff-smoke handoff-selftest handoff-multicycle handoff-modes
+.PHONY: handoff handoff-smoke handoff-selftest handoff-multicycle handoff-modes handoff-flat-read handoff-flat-read-selftest
 
+# The flat read compares with make flat-check's reports, and flat-check
+# compares the top's models, so make signoff runs it after both.
 handoff: $(HANDOFF)/MANIFEST
-	$(MAKE) --no-print-directory handoff-smoke HANDOFF=$(HANDOFF)
-	$(MAKE) --no-print-directory handoff-modes HANDOFF=$(HANDOFF)
+	status=0; \
+	$(MAKE) --no-print-directory handoff-smoke HANDOFF=$(HANDOFF) || status=1; \
+	$(MAKE) --no-print-directory handoff-modes HANDOFF=$(HANDOFF) || status=1; \
+	exit $$status
 
 # MANIFEST
 $(HANDOFF)/MANIFEST: $(PARTITION_HANDOFF) $(TOP_HANDOFF)
@@ -74,13 +78,24 @@ $(HANDOFF_PARTITION)/tof_partition.v $(HANDOFF_TOP)/crowberry_tof.v:
 	mv $@.part $@
 
 # parasitics per corner
-$(HANDOFF_PARTITION)/tof_partition_slow.spef $(HANDOFF_PARTITION)/tof_partition_typ.spef \
-$(HANDOFF_PARTITION)/tof_partition_fast.spef &: $(PARTITION_INPUT)/6_final.spef flow/scripts/parasitics.tcl scripts/handoff/spef.tcl
-	SPEF_LEVEL=tof_partition SPEF_SOURCE=$< SPEF_DIR=$(HANDOFF_PARTITION) $(OPENROAD_SESSION) scripts/handoff/spef.tcl
+# Each level's SPEF is the sign-off command's own extraction of that corner,
+# which its timing read, copied as it is. Its names use the divider "|", since
+# the flat netlists keep "/" inside net names.
+signoff_spef = $(CURDIR)/build/signoff/$(1)/parasitics/$(SIGNOFF_CORNER_$(2)).spef
+SIGNOFF_CORNER_slow = slow_1p08V_125C
+SIGNOFF_CORNER_typ = typ_1p20V_25C
+SIGNOFF_CORNER_fast = fast_1p32V_m40C
+SIGNOFF_SPEF_INPUTS = $(foreach level,$(LEVELS),$(foreach corner,$(HANDOFF_CORNERS),$(call signoff_spef,$(level),$(corner))))
 
-$(HANDOFF_TOP)/crowberry_tof_slow.spef $(HANDOFF_TOP)/crowberry_tof_typ.spef \
-$(HANDOFF_TOP)/crowberry_tof_fast.spef &: $(TOP_INPUT)/6_final.spef flow/scripts/parasitics.tcl scripts/handoff/spef.tcl
-	SPEF_LEVEL=crowberry_tof SPEF_SOURCE=$< SPEF_DIR=$(HANDOFF_TOP) $(OPENROAD_SESSION) scripts/handoff/spef.tcl
+$(SIGNOFF_SPEF_INPUTS):
+	@echo "ERROR: $@ is missing. The sign-off run of the level (signoff run signoff/LEVEL.toml, in make signoff) extracts it."
+	@exit 1
+
+$(foreach level,$(LEVELS),$(foreach corner,$(HANDOFF_CORNERS),\
+  $(eval $(HANDOFF)/$(level)/$(level)_$(corner).spef: $(call signoff_spef,$(level),$(corner)))))
+
+$(foreach level,$(LEVELS),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(level)/$(level)_$(corner).spef)):
+	$(copy_view)
 
 # The top's timing model, made like the partition's: each corner merged from
 # a grid of input slews in each mode, with setup and hold timed under the
@@ -158,6 +173,21 @@ $(HANDOFF_TOP)/crowberry_tof_scan.stil: $(HANDOFF_TOP)/crowberry_tof.v $(HANDOFF
 # Every view read back in OpenROAD and OpenSTA
 handoff-smoke:
 	HANDOFF_THREADS=$(HANDOFF_THREADS) scripts/handoff/smoke.sh $(HANDOFF)
+
+# Both levels' netlists and SPEF read flat, every driver annotated, and the
+# worst slack of each mode and clock pair against the flat check's reports.
+# The two read the same netlists and extraction, so they differ only in the
+# reports' rounding to 1 ps.
+READ_TOLERANCE ?= 0.001
+READ_ENV = $(FLAT_ENV) READ_FLAT_REPORTS=$(FLAT_OUT) READ_TOLERANCE=$(READ_TOLERANCE)
+
+handoff-flat-read: $(FLAT_SRAM_SLOW) $(FLAT_SRAM_FAST)
+	$(READ_ENV) bash scripts/handoff/flat_read.sh $(HANDOFF) $(HANDOFF)/flat_read
+
+# The flat read must fail on a SPEF with one net left out and on a flat
+# check figure moved outside the tolerance.
+handoff-flat-read-selftest: $(FLAT_SRAM_SLOW) $(FLAT_SRAM_FAST)
+	$(READ_ENV) bash scripts/handoff/flat_read_selftest.sh $(HANDOFF) $(HANDOFF)/flat_read_selftest
 
 # The smoke test must fail on a copy with one view removed and one truncated.
 handoff-selftest:
