@@ -59,6 +59,19 @@ if {$mode eq "shift"} {
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner [file rootname $spef]_$corner.spef
 }
+
+# Hold at the partitions' pins
+# The partition's views read hold at its pins up to 0.018 ns better
+# than flat timing at the fast corner, and on run T11's database repaired to
+# +0.052 ns here, flat timing read +0.044 ns at partition_3/hit_data[25] in
+# shift. The partitions' clock pins take the views' error on top of the
+# clocks' hold uncertainty of 0.05 ns, so that flat timing also reaches the
+# margin. Sign-off times them with the clocks' own.
+set view_hold_error 0.02
+set partition_clocks [get_pins -of_objects [get_cells -filter "ref_name == tof_partition" *] -filter "name =~ clk_*"]
+if {[llength $partition_clocks] != 8} { utl::error FLW 984 "found [llength $partition_clocks] partition clock pins, not 8" }
+set_clock_uncertainty -hold [expr {0.05 + $view_hold_error}] $partition_clocks
+
 foreach {key pin} [array get ::clock_arrival::chosen] {
   puts "Port budgets from [lindex [split $key ,] 0] at [lindex [split $key ,] 1]"
 }
