@@ -659,8 +659,8 @@ OpenSTA around a small wrapper. The README lists how each is made.
      - ``LEVEL.lef``, supply pins on TopMetal1 (partition) and TopMetal2 (top)
      - chip placement and routing
    * - timing models
-     - ``LEVEL_slow.lib``, ``_typ.lib``, ``_fast.lib``; the partition's in
-       both modes, the top's in func mode only
+     - ``LEVEL_slow.lib``, ``_typ.lib``, ``_fast.lib``, both levels in both
+       modes (in release 1.1 the top's in func mode only)
      - chip timing with the block as a cell
    * - netlist and parasitics
      - ``LEVEL.v``, ``LEVEL_CORNER.spef``
@@ -680,9 +680,13 @@ from the kit's files), and a chip flow that reads the partition's netlist
 needs the same correction. The kit has the SRAMs' fast model at -55 C where
 the cells' is at -40 C, and the fast corner pairs the two.
 
-The three SPEF files are one extraction with its capacitance scaled by 1.12
-(slow), 1.0 (typ) and 0.88 (fast), as the sign-off command reads it, and no
-resistance scaling. The typical corner is 1.2 V and 25 C.
+Each SPEF file is the sign-off command's own extraction of the level at that
+corner, the file that its timing read (release 1.1 handed off the flow's
+extraction, scaled). The corner's capacitance scale is in its unit (C_UNIT
+1.12 PF slow, 1 PF typical, 0.88 PF fast), and resistance is not scaled. The
+divider is ``|``, because the flat netlists keep ``/`` inside net names (such
+as ``hit_buffer/net14049``), so a reader must take the divider from the
+file. The typical corner is 1.2 V and 25 C.
 
 Each timing model is merged from 15 models written at five input slews
 (0.02 to 1.8 ns) and three clock slews (0.03 to 0.35 ns). Setup and hold
@@ -705,7 +709,11 @@ times each mode with its own arcs, and one that leaves it free takes the
 worse. All arcs between the reset pins and their clocks are conditional,
 since OpenSTA disables an arc without a condition between two pins that
 also have conditional arcs (``sta_cond_default_arcs_disabled``, on by
-default). The top's models are characterized with ``test_mode`` at 0 only.
+default). The top is characterized in both modes in the same way. In shift
+the AHB and scan ports are timed from clk_fast, which the host mux puts on
+the hclk registers, and hclk is a clock in func only, so its clock-tree arcs
+carry ``when : "!test_mode"``. ``make handoff-modes`` checks that each
+joined model times every port as its func and shift models do.
 
 In the top's models the arcs of ports timed by clk_half and clk_bx count from
 the clk_fast edge on which that clock rises, because the model writer makes
@@ -735,9 +743,7 @@ the top's slow and fast models in a wrapper with chip registers on one port
 of each group, under exactly these lines, and checks that setup is timed
 over 24.95 or 12.475 ns and hold on the launching edge. On run T10's models
 it passes, and without the lines every setup relation falls to 6.24 ns, as
-it must. The models
-cover func mode. Shift, where the host mux puts clk_fast on the hclk
-registers, is timed flat only.
+it must. It passes on the two-mode models made on T11's database as well.
 
 The hand-off constraints are the block's own, in the block's port and
 instance names, and they source the sign-off command's SDC library from its
@@ -815,23 +821,37 @@ the slow corner.
 The following are not covered by the hand-off and are left to the chip, or
 to a later release of the block:
 
-* The LEF abstracts carry no antenna areas, because OpenROAD's abstract
-  writer gives none. The chip's antenna check therefore sees no gate behind
-  the block's input pins, and each chip net into the block should get a
-  diode beside the pin, as the top does at its partitions' pins.
-* The hand-off SPEF files are the flow's own extraction, while sign-off and
-  the flat checks read the sign-off command's extraction of the same
-  layout. The smoke test reads each level's files alone. A flat read of both
-  levels' hand-off netlists and SPEF together has not been run, and on run
-  T7 such a read of the flow's SPEF left 134 drivers unannotated.
+* Release 1.1's LEF abstracts carry no antenna areas, so with them each
+  chip net into the block should get a diode beside the pin. After release
+  1.1 both abstracts give every signal pin the gate area behind it
+  (ANTENNAGATEAREA) and every output the diffusion of its driver
+  (ANTENNADIFFAREA), summed from the kit's cell LEF over the pin's net inside
+  the level. A diode inside the block counts as diffusion on the pin it
+  protects (``clk_fast``, ``test_mode``, ``scan_in[4]`` and ``scan_in[5]``
+  at the top). With these the chip's antenna check sees the block's gates
+  like those of any cell, and a diode is needed only on a chip net that
+  violates. The smallest gate behind a top input is 0.109 um2, so every chip
+  net into the block must be checked. The abstracts give no
+  ANTENNAPARTIALMETALAREA, since each level's own antenna check holds its
+  inner wiring.
+* Release 1.1's hand-off SPEF files are the flow's own extraction. After
+  release 1.1 they are the sign-off command's, and ``make
+  handoff-flat-read`` reads both levels' hand-off netlists and SPEF together
+  in one OpenSTA session per corner and mode. On T11 and P13 every loaded
+  driver is annotated (183,679 nets), and the worst setup and hold of each
+  mode and each func clock pair agree with ``make flat-check`` within
+  0.001 ns.
 * The drop along the supply straps, fed from their ends only, is the hand
   estimate under Power and IR drop, not an analysis.
 * The partition's models are compared with flat timing at every partition
   pin (``make flat-boundary``) in both modes, where they read at most
   0.033 ns of setup and 0.051 ns of hold better than flat timing (run T11,
-  both modes; the tolerance is 0.06 ns). The top's own models are
-  characterized in func only and are not compared, so their error against
-  flat timing of the block is not measured.
+  both modes; the tolerance is 0.06 ns). The top's two-mode models are
+  compared in the same way at every top port (``make flat-top-models``),
+  counted from each clock's edge at its port: on T11 they read at most
+  0.049 ns better than flat timing (shift, slow, minimum arrival at
+  ``hrdata[22]``). Their clk_fast clock-tree arc at the slow corner is
+  1.445 ns in shift against 3.231 ns in func, which is not explained yet.
 * Capture is not timed, and the switching of ``scan_en`` and ``test_mode``
   is timed in neither sign-off mode (see Scan).
 * No port or register shows that the dividers have started or in which

@@ -311,6 +311,28 @@ of P12 and T10).
      - 0
      - 376,835 (top cells), column 38.5%
      - partition views in both modes and release 1.1
+   * - T11-R1
+     - crowberry_tof, T11's routed top, repair stage again
+     - dc3e118 (``make top-eco``)
+     - repaired and finished; sign-off slack and electrical only
+     - +0.133
+     - 0.000
+     - +0.054 (func, fast); +0.052 (shift, fast)
+     - not measured
+     - 0 (router)
+     - not measured
+     - repair budgets, two-mode top models and the hand-off read
+   * - T11-R2
+     - crowberry_tof, T11's routed top, repair stage again
+     - c5a205a (``make top-eco``)
+     - repaired and finished; sign-off slack and electrical only
+     - +0.131
+     - 0.000
+     - +0.085 (func, fast); +0.062 (shift, fast)
+     - not measured
+     - 0 (router)
+     - not measured
+     - repair budgets, two-mode top models and the hand-off read
 
 Runs at 8729dae timed clk_half and clk_bx with a 50% duty cycle. From
 0fdc04e they are timed as the clk_fast pulses that the clock gates make,

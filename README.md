@@ -19,27 +19,51 @@ run P13). Both come from one `make signoff` of a clean checkout of commit
 
 ## Status
 
-**Release 1.1 is commit 6b8cc53** (tag `v1.1`). From a clean checkout of
-that commit, `make signoff` built both levels from RTL to GDS with 8 threads
-a stage, in about 3 hours, and **every step passed**: both levels give
-**SIGNOFF PASS** (the partition as run P13, 29 checks pass; the top as run
-T11, 30 checks pass, the partition's run among them), and every own check
-of the run passes, the flat checks among them. `runs/signoff.csv` holds the
-figures that it recorded. `make release` then ran `signoff run --release`
-at both levels on the same results: **SIGNOFF PASS** for the partition (30
-checks pass, the lock and the record among them) and for the top (31 checks
-pass).
+**Release 1.1 is commit 6b8cc53.** From a clean checkout of that commit,
+`make signoff` built both levels from RTL to GDS with 8 threads a stage, in
+about 3 hours, and **every step passed**: both levels give **SIGNOFF PASS**
+(the partition as run P13, 29 checks pass; the top as run T11, 30 checks
+pass, the partition's run among them), and every own check of the run
+passes, the flat checks among them. `runs/signoff.csv` holds the figures
+that it recorded. `make release` then ran `signoff run --release` at both
+levels on the same results: **SIGNOFF PASS** for the partition (30 checks
+pass, the lock and the record among them) and for the top (31 checks pass).
 
-Release 1.1 changes the partition's timing views only: each corner is
-characterized with `test_mode` at 0 and at 1, and the arcs of the reset
-pins, which `test_mode` changes, are conditional on it. Release 1.0 (commit
-4c95dbf, runs P12 and T10) had func-only views, which read the recovery at
-the partitions' reset pins in shift up to 4.9 ns better than flat timing,
-and its boundary check in shift failed. P13 and T11 rebuilt the databases
-of P12 and T10 exactly (equal checksums), so every layout figure below is
-the same in both runs. `signoff/pending` now has no row: the shift boundary
-row, an own key that the sign-off command does not judge, stood in 6b8cc53
-and was removed with the records of its run.
+The work after release 1.1 (run record "Repair budgets, two-mode top models
+and the hand-off read") is built and checked stage by stage on the databases
+of T11, but no clean `make signoff` of it has run yet, so it is not a
+release and the table below still gives P13 and T11:
+- The top's repair stage reads its constraints on the extraction, as
+  sign-off does, and times the partitions' clock pins with 0.02 ns more hold
+  uncertainty. Rerun on T11's routed top (trial T11-R2), it adds 10 delay
+  cells in shift where T11 had 65.
+- The top's timing models are characterized in both modes like the
+  partition's, checked against the func and shift models
+  (`make handoff-modes`) and against flat timing at every top port
+  (`make flat-top-models`).
+- Both LEF abstracts carry antenna areas on every signal pin.
+- The hand-off SPEF is the sign-off command's extraction of each corner,
+  and `make handoff-flat-read` reads both levels' hand-off netlists and SPEF
+  together.
+- CI characterizes the placed partition at one slew point.
+
+## Releases
+
+| release | commit | runs | content |
+|---|---|---|---|
+| 1.0 | 4c95dbf | P12, T10 | first signed-off design, func-only timing views |
+| 1.1 | 6b8cc53 | P13, T11 | the partition's timing views in both modes; P13 and T11 rebuilt P12's and T10's databases exactly |
+
+A release is rebuilt from a clean checkout of its commit, with `build/`
+empty or a link to an empty folder:
+
+    git clone REPOSITORY crowberry-tof && cd crowberry-tof
+    git checkout 6b8cc53
+    make signoff TOP_RUN=T11 PARTITION_RUN=P13
+    make release
+
+At 8 threads a stage `make signoff` repeats a release's databases exactly,
+which the runs' checksums show for 1.1 against 1.0.
 
 Every figure below is from P13 and T11, made by commit 6b8cc53.
 
@@ -79,27 +103,31 @@ mutant bar of 26 of 30 is met exactly, by the bench of commit da15d5a.
 
 Open items and weaknesses:
 - Shift-mode hold at the top is met by 0.016 ns at sign-off and 0.012 ns in
-  flat timing (fast corner), on the path from the input `hwrite` to
-  `slave.state_q[3]`. The repair stage's margin of 0.05 ns works on the
-  flow's parasitics and does not reach input paths with the port's budget
-  applied.
+  flat timing (fast corner, T11), on the path from the input `hwrite` to
+  `slave.state_q[3]`, because T11's repair stage read the port budgets
+  before the extraction. The fixed repair stage, rerun on T11's routed top
+  (T11-R2), gives +0.062 ns in shift and +0.085 ns in func at sign-off, and
+  +0.055 ns flat from any top port or register; a clean run of it has not
+  been made.
 - Flat crossing-pair skew is 0.492 ns against 0.5 ns at the slow corner,
   from `bridge.merge_window[3]` (clk_fast) to `merge.window_delay_q[3]`
   (clk_bx).
+- Flat hold inside the partitions is +0.046 ns at the SRAM data inputs of
+  `hit_buffer` (fast, func), under the repair stage's margin of 0.05 ns; the
+  partition's layout is as released.
 - The partition's mutants 13, 21, 28 and 30 survive (26 of 30 caught, the
   bar). The run record "Views, clock structure and mutants" gives what each
   search tried.
 - The top's timing models give the ports of clk_half and clk_bx arcs from
   clk_fast edges, so chip timing on them needs the multicycle lines of the
   integration notes, which `make handoff-multicycle` checks on the models.
-  The top's models cover func mode only (the partition's cover both), and
-  their error against flat timing of the block is not measured.
-- A read-through of the hand-off as the chip's team would read it listed 26
-  gaps. The integration notes now answer most of them; the rest are listed
-  under their known limitations and in the run record "Clean run and release
-  1.0", among them antenna areas in the LEF abstracts, a flat read of the
-  hand-off SPEF of both levels together, and the drop along the supply
-  straps fed from their ends.
+  The hand-off of T11 holds func-only top models; the two-mode models made
+  on T11 read at most 0.049 ns better than flat timing at any top port
+  (run record "Repair budgets, two-mode top models and the hand-off read").
+  Their clk_fast clock-tree arc at the slow corner is 1.445 ns in shift
+  against 3.231 ns in func, which is not explained yet.
+- The drop along the supply straps fed from their ends is a hand estimate
+  (run record "Clean run and release 1.0").
 
 ## Tools
 
@@ -122,6 +150,12 @@ scan shift through the placed partition, the four-state reset simulation
 placed partition and the synthesized top. It prints one line per step and
 closes with `N passed, N failed`.
 
+CI characterizes the placed partition at one slew point (0.4 ns at the data
+inputs, 0.15 ns at the clocks) in both modes for the top's synthesis and the
+early checks, which read only the views' arcs and pins. `make signoff` and the
+hand-off characterize every corner of both levels on the full grid of five
+data and three clock slews, in both modes.
+
 | target | what it does |
 |---|---|
 | `make signoff` | both levels from synthesis to GDS with each level's repair stage, `signoff run --record` on the partition (beside the top's flow) and then the top, the own checks, the hand-off views and the hand-off reports; a log a step in `build/logs` (`scripts/signoff.sh`) |
@@ -129,14 +163,15 @@ closes with `N passed, N failed`.
 | `make own-checks` | floorplan checks of both levels, scan shift through every chain, four-state simulation, flat timing and clock reports |
 | `make bench`, `make mutants` | testbench and mutation check at both levels |
 | `make partition-synth` ... `partition-finish` | the partition flow, stage by stage, under `build/flow/tof_partition` |
-| `make partition-views` | LEF and slow, typical and fast Liberty of the partition, each corner merged from a grid of 15 models at different input and clock slews in each mode, with the arcs that `test_mode` changes conditional on it (`flow/scripts/characterize.sh`, `flow/scripts/mode_views.py`) |
+| `make partition-views` | LEF with antenna areas (`flow/scripts/pin_antennas.tcl`) and slow, typical and fast Liberty of the partition, each corner merged from a grid of 15 models at different input and clock slews in each mode, with the arcs that `test_mode` changes conditional on it (`flow/scripts/characterize.sh`, `flow/scripts/mode_views.py`); `VIEW_GRID=ci` characterizes one slew point |
 | `make top-synth` ... `top-finish` | the top flow on the partition's views |
 | `make top-eco` | the routed top repaired on its extracted parasitics, finished as the flow variant `eco`, whose GDS is the top's |
-| `make handoff` | the hand-off views of both levels in `build/handoff` (table below), with a manifest and a smoke test that reads each in OpenROAD and OpenSTA; `make handoff-selftest` shows the smoke test failing on damaged views |
+| `make handoff` | the hand-off views of both levels in `build/handoff` (table below), with a manifest, a smoke test that reads each in OpenROAD and OpenSTA, and the top's joined models timed against its func and shift models at every port (`make handoff-modes`); `make handoff-selftest` shows the smoke test failing on damaged views |
+| `make handoff-flat-read` | both levels' hand-off netlists and SPEF read together, one OpenSTA session per corner and mode, every loaded driver annotated, and the worst setup and hold per mode and clock pair within 0.001 ns of `make flat-check`'s figures; `make handoff-flat-read-selftest` shows it failing |
 | `make handoff-reports` | every flat report, the port-register arrivals (`port-arrival`) and the east ports' windows (`east-window`) in `build/handoff/reports`, with a summary |
 | `make held-check` | the held AHB registers in the top's netlists have no reset (design review S2) |
 | `make handoff-multicycle` | the integration notes' multicycle lines on the top's slow and fast models, and once without them, where the check must fail |
-| `make flat-check` | flat timing in both modes and corners, the crossing-pair skew and clock-pair slack reports, skew and insertion per domain, the partition's views against flat timing at every partition pin (`flat-boundary`), column utilization and channels |
+| `make flat-check` | flat timing in both modes and corners, the crossing-pair skew and clock-pair slack reports, skew and insertion per domain, the partition's views against flat timing at every partition pin (`flat-boundary`), the top's hand-off models against flat timing at every top port (`flat-top-models`), column utilization and channels |
 | `make scan-partition`, `make scan-top`, `make xcheck` | scan shift simulations and the four-state simulation |
 | `make partition-check`, `make top-check` | the placed design against the floorplan and scan targets |
 | `make pictures` | the layout pictures in `runs/images` from the flow's final reports |
@@ -149,10 +184,10 @@ Hand-off views, for both levels (LEVEL is `tof_partition` or `crowberry_tof`):
 | view | file | made by |
 |---|---|---|
 | GDS | `LEVEL.gds` | the level's final `eco/6_final.gds` (the top's includes the partitions) |
-| LEF abstract | `LEVEL.lef` | `flow/scripts/block_views.tcl` with `VIEW_LEF_ONLY=1` on the final database |
-| Liberty, slow, typ, fast | `LEVEL_CORNER.lib` | `flow/scripts/characterize.sh`, one corner at a time; the partition's in both modes, joined by `flow/scripts/mode_views.py`, the top's in func |
+| LEF abstract | `LEVEL.lef` | `flow/scripts/block_views.tcl` with `VIEW_LEF_ONLY=1` on the final database, with the antenna areas of every signal pin from `flow/scripts/pin_antennas.tcl` |
+| Liberty, slow, typ, fast | `LEVEL_CORNER.lib` | `flow/scripts/characterize.sh`, one corner at a time, both levels in both modes, joined by `flow/scripts/mode_views.py` |
 | netlist | `LEVEL.v` | `scripts/handoff/netlist.tcl`, fill and decap left out |
-| SPEF per corner | `LEVEL_CORNER.spef` | `scripts/handoff/spef.tcl`, the extraction scaled as sign-off reads it |
+| SPEF per corner | `LEVEL_CORNER.spef` | the sign-off command's own extraction of the level at that corner, copied |
 | SDC, func and shift | `LEVEL_MODE.sdc` | `scripts/handoff/write_sdc.tcl`, written flat |
 | scan description | `LEVEL_scan.stil` | `scripts/scan/scan_chains.py` and `scripts/handoff/scan_stil.py` |
 | manifest | `MANIFEST` | size and sha256 of each view |
