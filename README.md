@@ -62,8 +62,10 @@ empty or a link to an empty folder:
     make signoff TOP_RUN=T11 PARTITION_RUN=P13
     make release
 
-At 8 threads a stage `make signoff` repeats a release's databases exactly,
-which the runs' checksums show for 1.1 against 1.0.
+Runs repeat exactly at a fixed thread count: at 8 threads a stage, P13 and
+T11 rebuilt the databases of P12 and T10 with equal checksums.
+
+## Figures of release 1.1
 
 Every figure below is from P13 and T11, made by commit 6b8cc53.
 
