@@ -31,6 +31,21 @@ set spef $::env(ECO_SPEF)
 set hold_list $::env(ECO_HOLD_LIST)
 set margin 0.05
 
+# The partition reads its constraints before the extraction, as in
+# release 1.1, so that its repair and its layout stay as released (see
+# below for the top).
+set ::clock_tree_built 1
+proc ::eco_constraints {mode} {
+  if {$mode eq "shift"} {
+    uplevel #0 [list source constraints/$::env(DESIGN_NAME)/shift.sdc]
+  } else {
+    uplevel #0 [list source $::env(FLOW_SDC)]
+  }
+}
+set top_level [expr {$::env(DESIGN_NAME) eq "crowberry_tof"}]
+if {!$top_level} {
+  eco_constraints $mode
+}
 source $::env(FLOW_SCRIPTS)/layer_rc.tcl
 
 # Parasitics as sign-off extracts them
@@ -50,14 +65,11 @@ foreach corner $::env(CORNERS) {
 # that of sign-off's pick, and the hold of hwrite to slave.state_q[3] read
 # +0.163 ns here against +0.016 at sign-off (run T11's database). The SDC's loads are
 # timed only once the parasitics are read again.
-set ::clock_tree_built 1
-if {$mode eq "shift"} {
-  source constraints/$::env(DESIGN_NAME)/shift.sdc
-} else {
-  source $::env(FLOW_SDC)
-}
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner [file rootname $spef]_$corner.spef
+if {$top_level} {
+  eco_constraints $mode
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner [file rootname $spef]_$corner.spef
+  }
 }
 
 # Hold at the partitions' pins
@@ -66,11 +78,14 @@ foreach corner $::env(CORNERS) {
 # +0.052 ns here, flat timing read +0.044 ns at partition_3/hit_data[25] in
 # shift. The partitions' clock pins take the views' error on top of the
 # clocks' hold uncertainty of 0.05 ns, so that flat timing also reaches the
-# margin. Sign-off times them with the clocks' own.
-set view_hold_error 0.02
-set partition_clocks [get_pins -of_objects [get_cells -filter "ref_name == tof_partition" *] -filter "name =~ clk_*"]
-if {[llength $partition_clocks] != 8} { utl::error FLW 984 "found [llength $partition_clocks] partition clock pins, not 8" }
-set_clock_uncertainty -hold [expr {0.05 + $view_hold_error}] $partition_clocks
+# margin. Sign-off times them with the clocks' own. The partition itself
+# holds no partition.
+if {$top_level} {
+  set view_hold_error 0.02
+  set partition_clocks [get_pins -of_objects [get_cells -filter "ref_name == tof_partition" *] -filter "name =~ clk_*"]
+  if {[llength $partition_clocks] != 8} { utl::error FLW 984 "found [llength $partition_clocks] partition clock pins, not 8" }
+  set_clock_uncertainty -hold [expr {0.05 + $view_hold_error}] $partition_clocks
+}
 
 foreach {key pin} [array get ::clock_arrival::chosen] {
   puts "Port budgets from [lindex [split $key ,] 0] at [lindex [split $key ,] 1]"
