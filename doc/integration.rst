@@ -715,6 +715,20 @@ the hclk registers, and hclk is a clock in func only, so its clock-tree arcs
 carry ``when : "!test_mode"``. ``make handoff-modes`` checks that each
 joined model times every port as its func and shift models do.
 
+The clock-tree arcs (``min_clock_tree_path``, ``max_clock_tree_path``) of
+both levels' models are the clock's latency to its earliest and latest
+register, as OpenSTA's ``report_clock_latency -include_internal_latency``
+gives it in the characterization session, without derates like the other
+arcs. OpenSTA's model writer leaves out the internal latency where the
+latest register is a hardened block's clock pin: on T11 the top's shift
+model read 1.445 ns at the slow corner, the network latency to a
+partition's ``clk_fast`` pin, where that partition's registers see 3.18 ns.
+In func the latest register is a top register behind the divided clocks'
+balancing delay, so the writer's arc was right there. The merge of the
+characterization grid now puts in the timed latency. OpenSTA reads the first
+of two conditional clock-tree arcs whatever ``test_mode`` holds, which is
+the func arc; the two modes' arcs differ by about 0.05 ns at the slow corner.
+
 In the top's models the arcs of ports timed by clk_half and clk_bx count from
 the clk_fast edge on which that clock rises, because the model writer makes
 arcs only to clocks on ports. Chip timing against a model sees these ports

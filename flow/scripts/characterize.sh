@@ -46,7 +46,7 @@ for mode in $modes; do
     for c in "${!clock_slews[@]}"; do
       name=${level}_${corner}_d${d}_c${c}
       VIEW_LEVEL=$level VIEW_CORNER=$corner VIEW_MODE=$mode VIEW_SOURCE=$source_db VIEW_DIR=$grid \
-        VIEW_NAME=$name VIEW_CONSTRAINTS=$grid/$name.csv \
+        VIEW_NAME=$name VIEW_CONSTRAINTS=$grid/$name.csv VIEW_LATENCIES=$grid/$name.latency.csv \
         VIEW_DATA_SLEW=${data_slews[$d]} VIEW_CLOCK_SLEW=${clock_slews[$c]} \
         openroad -no_init -no_splash -threads 1 -exit flow/scripts/block_views.tcl > "$grid/$name.log" 2>&1 &
       pids+=($!)
@@ -71,6 +71,7 @@ for mode in $modes; do
   python3 flow/scripts/merge_views.py --data-slews "$(join "${data_slews[@]}")" \
     --clock-slews "$(join "${clock_slews[@]}")" --grid "$grid/${level}_${corner}_d{d}_c{c}.lib" \
     --constraints "$grid/${level}_${corner}_d{d}_c{c}.csv" \
+    --latencies "$grid/${level}_${corner}_d{d}_c{c}.latency.csv" \
     --output "$output"
 done
 if [ "$modes" != func ]; then

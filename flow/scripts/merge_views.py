@@ -32,6 +32,8 @@ def main():
     parser.add_argument("--grid", required=True, help="model file pattern with {d} and {c} for the indices")
     parser.add_argument("--constraints", required=True,
                         help="pattern of the timed setup and hold values beside each model, with {d} and {c}")
+    parser.add_argument("--latencies", required=True,
+                        help="pattern of the clock latencies timed beside each model, with {d} and {c}")
     parser.add_argument("--output", required=True)
     args = parser.parse_args()
     data_slews = [float(value) for value in args.data_slews.split(",")]
@@ -69,6 +71,25 @@ def main():
                     fail(f"{path}: unparsed line '{line}'")
                 timed[tuple(fields[:4]) + (d, c)] = float(fields[4])
     used = set()
+
+    # clock latencies with the internal latency of hardened blocks, by pin,
+    # transition and min or max; they follow the clock slew alone
+    latencies = {}
+    for c in range(len(clock_slews)):
+        path = Path(args.latencies.format(d=0, c=c))
+        if not path.is_file():
+            fail(f"cannot read {path}")
+        lines = path.read_text().splitlines()
+        if not lines or lines[0] != "pin,transition,min_ns,max_ns":
+            fail(f"{path} has no header")
+        for line in lines[1:]:
+            fields = line.split(",")
+            if len(fields) != 4 or fields[1] not in ("rise", "fall"):
+                fail(f"{path}: unparsed line '{line}'")
+            latencies[fields[0], fields[1], "min", c] = float(fields[2])
+            latencies[fields[0], fields[1], "max", c] = float(fields[3])
+    latency_used = set()
+    mended = (0.0, None)
 
     # Every model of the grid has the same groups in the same order, and only
     # the table values differ.
@@ -179,7 +200,22 @@ def main():
         elif timing_type in ("min_clock_tree_path", "max_clock_tree_path"):
             if template != "scalar":
                 fail(f"line {number + 1}: a clock tree path that is not a scalar")
-            rows = [[grid_values(0, c)[0] for c in range(len(clock_slews))]]
+            # the timed latency in place of the writer's value
+            side = timing_type[:3]
+            transition = {"cell_rise": "rise", "cell_fall": "fall"}.get(group)
+            if transition is None:
+                fail(f"line {number + 1}: a clock tree path with a {group} table")
+            values = []
+            for c in range(len(clock_slews)):
+                key = (pin, transition, side, c)
+                if key not in latencies:
+                    fail(f"no timed latency for {pin} {transition} {side} at clock slew {clock_slews[c]}")
+                latency_used.add(key)
+                written = grid_values(0, c)[0]
+                if abs(latencies[key] - written) > abs(mended[0]):
+                    mended = (latencies[key] - written, f"{pin} {side} {transition} at clock slew {clock_slews[c]}")
+                values.append(latencies[key])
+            rows = [values]
             output.append(f"{indent}{group}(clock_slew) {{")
             output.append(f'{inner}index_1("{", ".join(map(str, clock_slews))}");')
             counts["latency"] += 1
@@ -204,6 +240,9 @@ def main():
     unused = set(timed) - used
     if unused:
         fail(f"{len(unused)} timed values with no table in the model, such as {sorted(unused)[0]}")
+    unused = set(latencies) - latency_used
+    if unused:
+        fail(f"{len(unused)} timed latencies with no clock tree path in the model, such as {sorted(unused)[0]}")
     if not templates_written:
         fail("no lu_table_template in the models")
     if not counts["constraint"] or not counts["delay"]:
@@ -211,7 +250,8 @@ def main():
     Path(args.output).write_text("\n".join(output) + "\n")
     print(f"merge_views: {args.output}: {counts['constraint']} constraint, {counts['delay']} delay and "
           f"{counts['latency']} latency tables over {len(data_slews)} data and {len(clock_slews)} clock slews; "
-          f"the derates moved setup and hold values by up to {shift:.3f} ns")
+          f"the derates moved setup and hold values by up to {shift:.3f} ns; the timed latencies moved "
+          + (f"the clock tree paths by up to {mended[0]:+.3f} ns ({mended[1]})" if mended[1] else "no clock tree path"))
 
 
 if __name__ == "__main__":

@@ -194,5 +194,15 @@ run "$base/top_models_untimed.log" python3 scripts/flat/top_models_compare.py "$
   "$base/top_models_flat.csv" 0.06 planted "$base/top_models_untimed.rpt"
 expect top-models-untimed 1 "$base/top_models_untimed.log" "hsel input min against hclk \(rise\) timed on one side only"
 
+# a clock latency that leaves out a partition's own clock tree, as
+# write_timing_model's shift arc did on T11 (1.445 ns against 3.18 ns)
+printf 'port,direction,delay,clock,transition,value_ns,check,timing_clock\nclk_fast,clock,max,clk_fast,rise,1.4450,latency,clk_fast\nclk_fast,clock,min,clk_fast,rise,0.1300,latency,clk_fast\n' \
+  > "$base/top_models_model.csv"
+printf 'port,direction,delay,clock,transition,value_ns,check,timing_clock\nclk_fast,clock,max,clk_fast,rise,3.1800,latency,clk_fast\nclk_fast,clock,min,clk_fast,rise,0.1300,latency,clk_fast\n' \
+  > "$base/top_models_flat.csv"
+run "$base/top_models_latency.log" python3 scripts/flat/top_models_compare.py "$base/top_models_model.csv" \
+  "$base/top_models_flat.csv" 0.06 planted "$base/top_models_latency.rpt"
+expect top-models-latency 1 "$base/top_models_latency.log" "^FAIL top models planted max latency"
+
 echo "$failures self-tests failed"
 [ "$failures" -eq 0 ]

@@ -11,6 +11,14 @@ models=${FLAT_TOP_MODEL:?FLAT_TOP_MODEL is not set}
 # the partition pins), one arc per output for its longest path, and the
 # flow's extraction against the sign-off one.
 tolerance=0.06
+# Clock latencies (the clock-tree arcs) may differ either way by this much.
+# The model's clock pin is a lumped load to the chip's driver, where flat
+# timing drives the net's resistance and capacitance: 0.04 ns at the
+# earliest register on T11, and a slower edge into the latency table. And
+# OpenSTA reads the func arc of the two conditional ones in shift too (about
+# 0.05 ns more at the slow corner). Set at 0.1 ns after the first comparison
+# on T11's models, which read 0.088 ns later than flat timing in shift.
+latency_tolerance=0.1
 mkdir -p "$out"
 summary=$out/top_models_summary.txt
 rm -f "$summary.part"
@@ -84,7 +92,7 @@ for mode in $modes; do
     grep '^INFO' "$out/top_models_${mode}_${corner}_flat.log"
     python3 scripts/flat/top_models_compare.py "$out/top_models_${mode}_${corner}_model.csv" \
       "$out/top_models_${mode}_${corner}_flat.csv" $tolerance "$mode $corner" \
-      "$out/top_models_${mode}_${corner}.rpt" > "$out/top_models_${mode}_${corner}.log"
+      "$out/top_models_${mode}_${corner}.rpt" $latency_tolerance > "$out/top_models_${mode}_${corner}.log"
     result=$?
     grep -v -E '^([0-9]+ failed|SUMMARY)' "$out/top_models_${mode}_${corner}.log"
     grep '^SUMMARY' "$out/top_models_${mode}_${corner}.log" >> "$summary.part" \
@@ -95,7 +103,7 @@ done
 
 # summary table
 {
-  echo "Top models against flat timing, tolerance $tolerance ns (optimism: the model reads better)"
+  echo "Top models against flat timing, tolerance $tolerance ns (optimism: the model reads better), clock latencies $latency_tolerance ns either way"
   for corner in $corners; do
     variable=FLAT_TOP_MODEL_${corner^^}
     echo "model $corner: ${!variable:-${models//CORNER/$corner}}"

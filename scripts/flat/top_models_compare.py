@@ -10,6 +10,8 @@ KINDS = {
     ("input", "min"): "hold",
     ("output", "max"): "max arrival",
     ("output", "min"): "min arrival",
+    ("clock", "max"): "max latency",
+    ("clock", "min"): "min latency",
 }
 
 
@@ -29,7 +31,8 @@ def load(path):
     ports = {}
     arcs = {}
     for row in rows:
-        ports[row["port"]] = row["direction"]
+        if row["direction"] != "clock":
+            ports[row["port"]] = row["direction"]
         if row["delay"] == "none":
             continue
         try:
@@ -53,11 +56,12 @@ def kind(key, check):
 
 
 def main():
-    if len(sys.argv) != 6:
-        stop("usage: top_models_compare.py MODEL_CSV FLAT_CSV TOLERANCE_NS LABEL REPORT")
+    if len(sys.argv) not in (6, 7):
+        stop("usage: top_models_compare.py MODEL_CSV FLAT_CSV TOLERANCE_NS LABEL REPORT [LATENCY_TOLERANCE_NS]")
     model_ports, model = load(sys.argv[1])
     flat_ports, flat = load(sys.argv[2])
     tolerance = float(sys.argv[3])
+    latency_tolerance = float(sys.argv[6]) if len(sys.argv) == 7 else tolerance
     label = sys.argv[4]
 
     missing = sorted(set(flat_ports) ^ set(model_ports))
@@ -77,8 +81,12 @@ def main():
             continue
         model_value, flat_value = model[key][0], flat[key][0]
         difference = model_value - flat_value
-        # Positive optimism is the model reading better than flat timing.
-        optimism = difference if (direction, delay) == ("output", "min") else -difference
+        # Positive optimism is the model reading better than flat timing. A
+        # clock latency can hide a miss either way, so any difference counts.
+        if direction == "clock":
+            optimism = abs(difference)
+        else:
+            optimism = difference if (direction, delay) == ("output", "min") else -difference
         rows.append((port, kind(key, flat[key][1]), clock, transition, model_value, flat_value, difference, optimism))
 
     untimed = sorted(port for port in flat_ports if not any(key[0] == port for key in flat))
@@ -103,17 +111,18 @@ def main():
     except OSError as error:
         stop(f"cannot write {sys.argv[5]}: {error}")
 
-    for check in ("setup", "recovery", "hold", "removal", "max arrival", "min arrival"):
+    for check in ("setup", "recovery", "hold", "removal", "max arrival", "min arrival", "max latency", "min latency"):
         chosen = [row for row in worst_of.values() if row[1] == check]
         if not chosen:
             continue
         worst = max(chosen, key=lambda row: row[7])
-        over = sum(row[7] > tolerance for row in chosen)
+        limit = latency_tolerance if check.endswith("latency") else tolerance
+        over = sum(row[7] > limit for row in chosen)
         failures += bool(over)
         verdict = "FAIL" if over else "PASS"
         print(f"{verdict} top models {label} {check}: model at most {worst[7]:+.3f} ns better than flat at "
               f"{worst[0]} {worst[3]} (model {worst[4]:.3f}, flat {worst[5]:.3f}, model-flat {worst[6]:+.3f}), "
-              f"{len(chosen)} ports, {over} over {tolerance} ns")
+              f"{len(chosen)} ports, {over} over {limit} ns")
 
     worst = max(rows, key=lambda row: row[7])
     print(f"SUMMARY {label}: worst {worst[1]} at {worst[0]} {worst[3]}, model {worst[4]:.3f} flat {worst[5]:.3f} "
