@@ -72,7 +72,7 @@ endif
 .PHONY: view-grid-changed
 
 $(PARTITION_LIBS) &: $(PARTITION_VIEW_DB) $(SRAM_VIEWS) flow/scripts/block_views.tcl \
-    flow/scripts/characterize.sh flow/scripts/merge_views.py flow/scripts/mode_views.py
+    flow/scripts/characterize.sh flow/scripts/merge_views.py flow/scripts/mode_views.py flow/scripts/clock_latency.tcl
 	mkdir -p $(PARTITION_VIEWS)
 	rm -f $(PARTITION_VIEWS)/grid
 	for corner in slow typ fast; do \

@@ -141,6 +141,7 @@ if {[info exists ::env(VIEW_CONSTRAINTS)]} {
 # with the internal latency included and without the derates, as the model's
 # other arcs are, for the merge of the grid to put in.
 if {[info exists ::env(VIEW_LATENCIES)]} {
+  source flow/scripts/clock_latency.tcl
   unset_timing_derate
   set table [open $::env(VIEW_LATENCIES) w]
   puts $table "pin,transition,min_ns,max_ns"
@@ -150,23 +151,8 @@ if {[info exists ::env(VIEW_LATENCIES)]} {
       if {[get_ports -quiet [get_full_name $source]] ne ""} { set port [get_full_name $source] }
     }
     if {$port eq ""} continue
-    sta::redirect_string_begin
-    report_clock_latency -clock $clock -include_internal_latency -digits 5
-    set text [sta::redirect_string_end]
-    set edge ""
-    set found 0
-    foreach line [split $text \n] {
-      if {[regexp {^(rise|fall) -> (rise|fall)$} [string trim $line] -> from to]} {
-        set edge [expr {$from eq $to ? $from : ""}]
-      } elseif {$edge ne "" && [regexp {^\s*(-?[0-9.]+)\s+(-?[0-9.]+)\s+latency$} $line -> min max]} {
-        puts $table [format "%s,%s,%.5f,%.5f" $port $edge $min $max]
-        incr found
-        set edge ""
-      }
-    }
-    if {$found != 2} {
-      puts "ERROR clock [get_name $clock]: $found of 2 latencies parsed from report_clock_latency"
-      exit 1
+    dict for {edge values} [clock_latencies $clock] {
+      puts $table [format "%s,%s,%.5f,%.5f" $port $edge {*}$values]
     }
   }
   close $table

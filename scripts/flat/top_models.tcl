@@ -197,27 +197,17 @@ foreach clock [all_clocks] {
 # divided clocks' registers from clk_fast through their clock gates, so flat
 # timing drops the generated clocks here, as the characterization does (their
 # own insertion would run through the gates' enable registers).
+source flow/scripts/clock_latency.tcl
 unset_timing_derate
 set generated [lmap clock [all_clocks] { expr {[$clock is_generated] ? $clock : [continue]} }]
 if {[llength $generated]} { delete_generated_clock $generated }
 foreach clock [all_clocks] {
   set related [port_clock $clock]
-  sta::redirect_string_begin
-  report_clock_latency -clock $clock -include_internal_latency -digits 4
-  set text [sta::redirect_string_end]
-  set edge ""
-  set found 0
-  foreach line [split $text \n] {
-    if {[regexp {^(rise|fall) -> (rise|fall)$} [string trim $line] -> from to]} {
-      set edge [expr {$from eq $to ? $from : ""}]
-    } elseif {$edge ne "" && [regexp {^\s*(-?[0-9.]+)\s+(-?[0-9.]+)\s+latency$} $line -> min max]} {
-      lappend rows [list $related clock min $related $edge $min latency [get_name $clock]]
-      lappend rows [list $related clock max $related $edge $max latency [get_name $clock]]
-      incr found
-      set edge ""
-    }
+  dict for {edge values} [clock_latencies $clock] {
+    lassign $values min max
+    lappend rows [list $related clock min $related $edge $min latency [get_name $clock]]
+    lappend rows [list $related clock max $related $edge $max latency [get_name $clock]]
   }
-  if {$found != 2} { stop "clock [get_name $clock]: $found of 2 latencies parsed from report_clock_latency" }
 }
 
 # every port, with a row "none" where neither check is timed

@@ -102,7 +102,8 @@ $(foreach level,$(LEVELS),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(level
 # derates, and the arcs that test_mode changes conditional on it
 $(HANDOFF_TOP)/crowberry_tof_%.lib: $(TOP_INPUT)/6_final.odb $(TOP_INPUT)/6_final.spef \
     $(PARTITION_VIEW_INPUT)/tof_partition_%.lib constraints/crowberry_tof/clocks.sdc constraints/derates.sdc \
-    flow/scripts/characterize.sh flow/scripts/block_views.tcl flow/scripts/merge_views.py flow/scripts/mode_views.py
+    flow/scripts/characterize.sh flow/scripts/block_views.tcl flow/scripts/merge_views.py flow/scripts/mode_views.py \
+    flow/scripts/clock_latency.tcl
 	mkdir -p $(HANDOFF_WORK)/crowberry_tof $(HANDOFF_TOP)
 	VIEW_JOBS=$(HANDOFF_THREADS) VIEW_GRID=full flow/scripts/characterize.sh crowberry_tof $* $< $(HANDOFF_WORK)/crowberry_tof "func shift" \
 	  > $(HANDOFF_WORK)/crowberry_tof_$*_model.log 2>&1 || { tail -3 $(HANDOFF_WORK)/crowberry_tof_$*_model.log; exit 1; }
