@@ -864,8 +864,13 @@ to a later release of the block:
   compared in the same way at every top port (``make flat-top-models``),
   counted from each clock's edge at its port: on T11 they read at most
   0.049 ns better than flat timing (shift, slow, minimum arrival at
-  ``hrdata[22]``). Their clk_fast clock-tree arc at the slow corner is
-  1.445 ns in shift against 3.231 ns in func, which is not explained yet.
+  ``hrdata[22]``). On T12 (commit 34fb5b1, not a release) they read up to
+  0.088 ns better at the slow corner, over the comparison's tolerance of
+  0.06 ns, at nearly every port alike: the model's clock reaches the
+  earliest register 0.08 ns later than in flat timing, most likely because
+  the model gives the chip's clock driver the clk_fast port's 0.245 pF as one
+  lumped load. At the fast corner they read at most 0.038 ns better. The
+  released hand-off (T11) holds func-only top models.
 * Capture is not timed, and the switching of ``scan_en`` and ``test_mode``
   is timed in neither sign-off mode (see Scan).
 * No port or register shows that the dividers have started or in which

@@ -333,6 +333,28 @@ of P12 and T10).
      - 0 (router)
      - not measured
      - repair budgets, two-mode top models and the hand-off read
+   * - P14
+     - tof_partition, clean checkout
+     - 34fb5b1 (``make signoff``)
+     - GDS (P13's databases; GDS equal but for header dates), full sign-off (PASS), release run (PASS)
+     - +0.082
+     - 0.000
+     - +0.035 (func, fast)
+     - 0
+     - 0
+     - 601,167, 51.4% at placement
+     - clean run of release 1.2's candidate
+   * - T12
+     - crowberry_tof, on P14, clean checkout
+     - 34fb5b1 (``make signoff``)
+     - GDS, full sign-off (PASS), release run (PASS); ``make flat-check`` fails on the top models at the slow corner
+     - +0.091
+     - 0.000
+     - +0.095 (func, fast); +0.053 (shift, fast, removal)
+     - 0
+     - 0
+     - 375,760 (top cells), column 38.4%
+     - clean run of release 1.2's candidate
 
 Runs at 8729dae timed clk_half and clk_bx with a 50% duty cycle. From
 0fdc04e they are timed as the clk_fast pulses that the clock gates make,

@@ -29,22 +29,31 @@ that it recorded. `make release` then ran `signoff run --release` at both
 levels on the same results: **SIGNOFF PASS** for the partition (30 checks
 pass, the lock and the record among them) and for the top (31 checks pass).
 
-The work after release 1.1 (run record "Repair budgets, two-mode top models
-and the hand-off read") is built and checked stage by stage on the databases
-of T11, but no clean `make signoff` of it has run yet, so it is not a
-release and the table below still gives P13 and T11:
+The work after release 1.1 (run records "Repair budgets, two-mode top models
+and the hand-off read" and "Clean run of release 1.2's candidate") had one
+clean `make signoff` of commit 34fb5b1 (runs P14 and T12), and **it is not a
+release**: both levels give SIGNOFF PASS there and in `make release`, and
+every own check passes but one, the comparison of the top's timing models
+with flat timing (`make flat-top-models`, in `make flat-check`), where at
+the slow corner the models read up to 0.088 ns better than flat timing
+against its tolerance of 0.06 ns. The figures below therefore still give
+P13 and T11. What that run showed:
+- P14 rebuilt P13's partition exactly: equal databases and views, and a GDS
+  equal but for its header dates (`scripts/gds_digest.py`).
 - The top's repair stage reads its constraints on the extraction, as
   sign-off does, and times the partitions' clock pins with 0.02 ns more hold
-  uncertainty. Rerun on T11's routed top (trial T11-R2), it adds 10 delay
-  cells in shift where T11 had 65.
+  uncertainty: T12 takes 19 shift delay cells (T11 65) and holds +0.055 ns
+  in shift and +0.095 ns in func at sign-off (fast; shift removal +0.053 ns),
+  against +0.016 and +0.054 ns in T11. Setup is +0.091 ns (slow).
 - The top's timing models are characterized in both modes like the
-  partition's, checked against the func and shift models
-  (`make handoff-modes`) and against flat timing at every top port
-  (`make flat-top-models`).
+  partition's, with clock-tree arcs that count the partitions' own clock
+  trees, and checked against the func and shift models (`make handoff-modes`,
+  passing) and against flat timing at every top port (failing at the slow
+  corner, as above).
 - Both LEF abstracts carry antenna areas on every signal pin.
 - The hand-off SPEF is the sign-off command's extraction of each corner,
   and `make handoff-flat-read` reads both levels' hand-off netlists and SPEF
-  together.
+  together (passing, every loaded driver annotated).
 - CI characterizes the placed partition at one slew point.
 
 ## Releases
@@ -107,10 +116,9 @@ Open items and weaknesses:
 - Shift-mode hold at the top is met by 0.016 ns at sign-off and 0.012 ns in
   flat timing (fast corner, T11), on the path from the input `hwrite` to
   `slave.state_q[3]`, because T11's repair stage read the port budgets
-  before the extraction. The fixed repair stage, rerun on T11's routed top
-  (T11-R2), gives +0.062 ns in shift and +0.085 ns in func at sign-off, and
-  +0.055 ns flat from any top port or register; a clean run of it has not
-  been made.
+  before the extraction. The fixed repair stage gives +0.055 ns in shift and
+  +0.095 ns in func at sign-off in the clean run T12, which is not a
+  release (above).
 - Flat crossing-pair skew is 0.492 ns against 0.5 ns at the slow corner,
   from `bridge.merge_window[3]` (clk_fast) to `merge.window_delay_q[3]`
   (clk_bx).
@@ -123,11 +131,13 @@ Open items and weaknesses:
 - The top's timing models give the ports of clk_half and clk_bx arcs from
   clk_fast edges, so chip timing on them needs the multicycle lines of the
   integration notes, which `make handoff-multicycle` checks on the models.
-  The hand-off of T11 holds func-only top models; the two-mode models made
-  on T11 read at most 0.049 ns better than flat timing at any top port
-  (run record "Repair budgets, two-mode top models and the hand-off read").
-  Their clk_fast clock-tree arc at the slow corner is 1.445 ns in shift
-  against 3.231 ns in func, which is not explained yet.
+  The hand-off of T11 holds func-only top models. The two-mode models of
+  T12 read up to 0.088 ns better than flat timing at the slow corner, over
+  the comparison's tolerance of 0.06 ns, most likely because the model gives
+  the chip's clock driver the clk_fast port's capacitance as one lumped load
+  (run record "Clean run of release 1.2's candidate"). T11's models had a
+  clk_fast clock-tree arc without the partitions' own clock trees (1.445 ns
+  where the registers see 3.18 ns, slow, shift); T12's count them.
 - The drop along the supply straps fed from their ends is a hand estimate
   (run record "Clean run and release 1.0").
 
@@ -173,7 +183,7 @@ data and three clock slews, in both modes.
 | `make handoff-reports` | every flat report, the port-register arrivals (`port-arrival`) and the east ports' windows (`east-window`) in `build/handoff/reports`, with a summary |
 | `make held-check` | the held AHB registers in the top's netlists have no reset (design review S2) |
 | `make handoff-multicycle` | the integration notes' multicycle lines on the top's slow and fast models, and once without them, where the check must fail |
-| `make flat-check` | flat timing in both modes and corners, the crossing-pair skew and clock-pair slack reports, skew and insertion per domain, the partition's views against flat timing at every partition pin (`flat-boundary`), the top's hand-off models against flat timing at every top port (`flat-top-models`), column utilization and channels |
+| `make flat-check` | flat timing in both modes and corners, the crossing-pair skew and clock-pair slack reports, skew and insertion per domain, the partition's views against flat timing at every partition pin (`flat-boundary`), the top's hand-off models against flat timing at every top port and at each clock port's latency (`flat-top-models`), column utilization and channels |
 | `make scan-partition`, `make scan-top`, `make xcheck` | scan shift simulations and the four-state simulation |
 | `make partition-check`, `make top-check` | the placed design against the floorplan and scan targets |
 | `make pictures` | the layout pictures in `runs/images` from the flow's final reports |
