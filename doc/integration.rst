@@ -867,9 +867,10 @@ to a later release of the block:
   ``hrdata[22]``). On T12 (commit 34fb5b1, not a release) they read up to
   0.088 ns better at the slow corner, over the comparison's tolerance of
   0.06 ns, at nearly every port alike: the model's clock reaches the
-  earliest register 0.08 ns later than in flat timing, most likely because
-  the model gives the chip's clock driver the clk_fast port's 0.245 pF as one
-  lumped load. At the fast corner they read at most 0.038 ns better. The
+  earliest register 0.08 ns later than in flat timing, because the model
+  gives the chip's clock driver the clk_fast port's 0.245 pF as one lumped
+  load, which slows the driver by about 0.09 ns more than the port net does
+  in flat timing; from an ideal edge at the port the two agree. At the fast corner they read at most 0.038 ns better. The
   released hand-off (T11) holds func-only top models.
 * Capture is not timed, and the switching of ``scan_en`` and ``test_mode``
   is timed in neither sign-off mode (see Scan).

@@ -159,15 +159,16 @@ The model gives the chip's driver the port's whole capacitance as one pin
 load (0.245 pF at the slow corner), where flat timing drives the net's
 resistance and capacitance; T12's clk_fast net is routed differently from
 T11's (no diodes, 0.207 pF of wire and pins against 0.233, its far load
-``clkdelay_5`` 0.258 ns from the driver's edge against 0.237). A probe
-after the run shows part of it: the driver's edge reaches the model's pin at
-0.152 ns (slope 0.206 ns), and in flat timing the nearest load,
-``clkbuf_divider_early/A``, at 0.122 ns (0.190 ns). That leaves about
-0.05 ns in the model's own arcs from the pin, which the characterization
-times with an ideal edge at the port and so without the driver's
-resistance in front of the net's. That the port net's resistance and its
-lumped load are the cause is the likeliest reading of these figures; no run
-has yet shown it. The flow's extraction is not the cause: T12's top
+``clkdelay_5`` 0.258 ns from the driver's edge against 0.237). Two flat sessions
+after the run show it (func, slow, no derates, as the latency arcs): with an
+ideal edge of 0.206 ns at the port in place of the driver, which is the edge
+that the driver gives the model's pin, flat timing reaches ``divider.bx_q``
+0.247 ns after the port, and the model's clock-tree arc at that edge reads
+0.245 ns, so the model's own arcs agree. With the driver, flat timing reads
+0.308 ns: the driver adds 0.061 ns into the net's resistance and
+capacitance, and 0.152 ns into the model's lumped 0.245 pF. The difference,
+about 0.09 ns, is the whole of the models' error at the slow corner.
+The flow's extraction is not the cause: T12's top
 characterized on the sign-off command's extraction gives the same setup
 value at ``hit_data_1[44]`` (one grid point, func, slow).
 

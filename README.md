@@ -133,9 +133,11 @@ Open items and weaknesses:
   integration notes, which `make handoff-multicycle` checks on the models.
   The hand-off of T11 holds func-only top models. The two-mode models of
   T12 read up to 0.088 ns better than flat timing at the slow corner, over
-  the comparison's tolerance of 0.06 ns, most likely because the model gives
-  the chip's clock driver the clk_fast port's capacitance as one lumped load
-  (run record "Clean run of release 1.2's candidate"). T11's models had a
+  the comparison's tolerance of 0.06 ns, because the model gives the chip's
+  clock driver the clk_fast port's capacitance as one lumped load, which
+  slows the driver by about 0.09 ns more than the port net's resistance and
+  capacitance do in flat timing; from an ideal edge the model's arcs agree
+  with flat timing (run record "Clean run of release 1.2's candidate"). T11's models had a
   clk_fast clock-tree arc without the partitions' own clock trees (1.445 ns
   where the registers see 3.18 ns, slow, shift); T12's count them.
 - The drop along the supply straps fed from their ends is a hand estimate
