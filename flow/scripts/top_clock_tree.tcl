@@ -91,11 +91,11 @@ puts "Partition clock latency, middle of earliest and latest register: $::intern
 
 # Early branch
 # The counter, the start flop and both clock gates move to a buffer of their
-# own on the clk_fast port net, beside them. The strobe error flag stays on
+# own on the net behind the clk_fast port buffer, beside them. The strobe error flag stays on
 # the main tree with the registers that read it, and hold repair delays its
 # input from the branch (run T7 put it on the branch, which left it 3.3 ns
 # apart from the divided clocks' registers and 191 ps of clock slew).
-set port_net [[$block findBTerm clk_fast] getNet]
+set port_net [[[$block findInst clkbuf_port_clk_fast] findITerm X] getNet]
 set early {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -158,7 +158,8 @@ foreach name {half_mux bx_mux} {
   }
 }
 
-# Clock root nets: the clk_fast port and the two test muxes' outputs
+# Clock root nets: behind the clk_fast port buffer, and the two test muxes'
+# outputs
 set root_nets [dict create clk_fast $port_net]
 foreach clock {clk_half clk_bx} {
   set mux [get_cells -hierarchical -filter "ref_name == sg13g2_mux2_2" *[string range $clock 4 end]_mux*]
