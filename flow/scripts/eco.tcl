@@ -219,6 +219,35 @@ foreach line [split $text \n] {
 }
 puts "Drivers over their capacitance limit, resized: $resized"
 
+# Trim at the partitions' clock pins
+# The tree's trim balances each partition's clk_fast and clk_half pins on
+# placement estimates. Once routed, partition_3's clk_fast pin took the clock
+# 0.224 ns after its clk_half pin (run T13, slow), and its crossing register
+# pairs, whose own skew from equal pins spans -0.38 to +0.10 ns, stood
+# 0.523 ns apart in flat timing against 0.5. A clk_fast pin later than its
+# clk_half pin by over 0.08 ns gets buffers ahead of the clk_half pin, each
+# about 0.16 ns once routed (0.09 ns on this extraction, which sees no wire
+# on the new net), and the later passes check again. The clk_fast pins are
+# left alone, since their spread sets most of clk_fast's skew (0.574 ns of
+# 0.6 on T13), and a trial that balanced both ways took it to 0.628 ns.
+if {$top_level} {
+  set trim_step 0.16
+  set trim_cells 0
+  foreach partition [get_cells -filter "ref_name == tof_partition" *] {
+    set name [get_full_name $partition]
+    set fast [get_property [sta::find_pin $name/clk_fast] arrival_max_rise]
+    set half [sta::find_pin $name/clk_half]
+    set gap [expr {$fast - [get_property $half arrival_max_rise]}]
+    set count [expr {$gap > 0.08 ? int(ceil(($gap - 0.08) / $trim_step)) : 0}]
+    for {set index 0} {$index < $count} {incr index} {
+      insert_buffer -buffer_cell sg13g2_buf_16 -load_pins $half \
+        -buffer_name "eco_clock_trim_$trim_cells" -net_name "eco_clock_trim_net_$trim_cells"
+      incr trim_cells
+    }
+    puts [format "Clock pins of %s: clk_fast %.3f ns after clk_half, %d trim buffers" $name $gap $count]
+  }
+}
+
 # Shift-mode hold
 # Each listed endpoint gets delay cells ahead of it, enough at every corner
 # for the miss plus the margin. In run T7 they were all hclk crossings and

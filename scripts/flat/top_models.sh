@@ -14,10 +14,12 @@ tolerance=0.06
 # Clock latencies (the clock-tree arcs) may differ either way by this much.
 # The model's clock pin is a lumped load to the chip's driver, where flat
 # timing drives the net's resistance and capacitance: 0.04 ns at the
-# earliest register on T11, and a slower edge into the latency table. And
-# OpenSTA reads the func arc of the two conditional ones in shift too (about
-# 0.05 ns more at the slow corner). Set at 0.1 ns after the first comparison
-# on T11's models, which read 0.088 ns later than flat timing in shift.
+# earliest register on T11, whose clk_fast port drove the 1.2 mm clock net
+# itself, and 0.001 ns on T13, whose port drives one buffer (slow corner).
+# And OpenSTA reads the func arc of the two conditional ones in shift too
+# (about 0.05 ns more at the slow corner). Set at 0.1 ns after the first
+# comparison on T11's models, which read 0.088 ns later than flat timing in
+# shift.
 latency_tolerance=0.1
 mkdir -p "$out"
 summary=$out/top_models_summary.txt
