@@ -866,12 +866,17 @@ to a later release of the block:
   0.049 ns better than flat timing (shift, slow, minimum arrival at
   ``hrdata[22]``). On T12 (commit 34fb5b1, not a release) they read up to
   0.088 ns better at the slow corner, over the comparison's tolerance of
-  0.06 ns, at nearly every port alike: the model's clock reaches the
-  earliest register 0.08 ns later than in flat timing, because the model
-  gives the chip's clock driver the clk_fast port's 0.245 pF as one lumped
-  load, which slows the driver by about 0.09 ns more than the port net does
-  in flat timing; from an ideal edge at the port the two agree. At the fast corner they read at most 0.038 ns better. The
-  released hand-off (T11) holds func-only top models.
+  0.06 ns, because the clk_fast port drove the 1.2 mm clock net itself and
+  the model gives the chip's clock driver that net's 0.245 pF as one lumped
+  load. From T13 (commit 5f3093e, not a release) the port drives one buffer,
+  the model's pin is 0.017 pF, and the models read at most 0.032 ns better
+  than flat timing in both modes at both corners, with clock latencies
+  within 0.002 ns. The released hand-off (T11) holds func-only top models.
+* In T13 the flat crossing-pair skew is 0.523 ns against 0.5 ns at the slow
+  corner, inside ``partition_3``, whose clk_fast pin takes the clock
+  0.224 ns after its clk_half pin once routed. The top's repair stage of commit
+  4b2d200 puts buffers ahead of such a clk_half pin; a clean run with that
+  change has not been made.
 * Capture is not timed, and the switching of ``scan_en`` and ``test_mode``
   is timed in neither sign-off mode (see Scan).
 * No port or register shows that the dividers have started or in which

@@ -355,6 +355,28 @@ of P12 and T10).
      - 0
      - 375,760 (top cells), column 38.4%
      - clean run of release 1.2's candidate
+   * - P15
+     - tof_partition, clean checkout
+     - 5f3093e (``make signoff``)
+     - GDS (P13's databases; GDS equal but for header dates), full sign-off (PASS), release run (PASS)
+     - +0.082
+     - 0.000
+     - +0.035 (func, fast)
+     - 0
+     - 0
+     - 601,167, 51.4% at placement
+     - clean run of release 1.2's second candidate
+   * - T13
+     - crowberry_tof, on P15, clean checkout
+     - 5f3093e (``make signoff``)
+     - GDS, full sign-off (PASS), release run (PASS); ``make flat-check`` fails on crossing-pair skew at the slow corner
+     - +0.233
+     - 0.000
+     - +0.109 (func, fast); +0.050 (shift, fast)
+     - 0
+     - 0
+     - 376,189 (top cells), column 38.4%
+     - clean run of release 1.2's second candidate
 
 Runs at 8729dae timed clk_half and clk_bx with a 50% duty cycle. From
 0fdc04e they are timed as the clk_fast pulses that the clock gates make,

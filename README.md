@@ -29,32 +29,43 @@ that it recorded. `make release` then ran `signoff run --release` at both
 levels on the same results: **SIGNOFF PASS** for the partition (30 checks
 pass, the lock and the record among them) and for the top (31 checks pass).
 
-The work after release 1.1 (run records "Repair budgets, two-mode top models
-and the hand-off read" and "Clean run of release 1.2's candidate") had one
-clean `make signoff` of commit 34fb5b1 (runs P14 and T12), and **it is not a
-release**: both levels give SIGNOFF PASS there and in `make release`, and
-every own check passes but one, the comparison of the top's timing models
-with flat timing (`make flat-top-models`, in `make flat-check`), where at
-the slow corner the models read up to 0.088 ns better than flat timing
-against its tolerance of 0.06 ns. The figures below therefore still give
-P13 and T11. What that run showed:
-- P14 rebuilt P13's partition exactly: equal databases and views, and a GDS
-  equal but for its header dates (`scripts/gds_digest.py`).
+The work after release 1.1 had two clean runs of `make signoff`, and
+**neither is a release** (run records "Clean run of release 1.2's
+candidate" and "Clean run of release 1.2's second candidate"):
+- Commit 34fb5b1 (runs P14 and T12) gave SIGNOFF PASS at both levels, in
+  `make release` too, and failed one own check: the top's timing models
+  read up to 0.088 ns better than flat timing at the slow corner, against a
+  tolerance of 0.06 ns, because the clk_fast port drove a 1.2 mm net that
+  the model lumps into the pin.
+- Commit 5f3093e (runs P15 and T13) puts a buffer at the clk_fast port. It
+  gives SIGNOFF PASS at both levels, in `make release` too, and the models
+  now agree with flat timing (at most 0.032 ns better, clock latencies
+  within 0.002 ns). It fails one other own check: flat crossing-pair skew at
+  the slow corner is 0.523 ns against 0.5 ns, in `partition_3`, whose
+  clk_fast pin takes the clock 0.224 ns after its clk_half pin once routed.
+  The top's repair stage now adds buffers ahead of such a clk_half pin
+  (commit 4b2d200, tried on T13's databases but not yet in a clean
+  run).
+
+What the two runs showed, beside that:
+- P14 and P15 rebuilt P13's partition exactly: equal databases and views,
+  and a GDS equal but for its header dates (`scripts/gds_digest.py`).
 - The top's repair stage reads its constraints on the extraction, as
   sign-off does, and times the partitions' clock pins with 0.02 ns more hold
-  uncertainty: T12 takes 19 shift delay cells (T11 65) and holds +0.055 ns
-  in shift and +0.095 ns in func at sign-off (fast; shift removal +0.053 ns),
-  against +0.016 and +0.054 ns in T11. Setup is +0.091 ns (slow).
+  uncertainty. At sign-off T13 holds +0.050 ns in shift and +0.109 ns in
+  func (fast; shift removal +0.084 ns), against +0.016 and +0.054 ns in
+  T11, with 52 shift delay cells (T11 65). Setup is +0.233 ns (slow).
 - The top's timing models are characterized in both modes like the
   partition's, with clock-tree arcs that count the partitions' own clock
-  trees, and checked against the func and shift models (`make handoff-modes`,
-  passing) and against flat timing at every top port (failing at the slow
-  corner, as above).
+  trees, and checked against the func and shift models (`make handoff-modes`)
+  and against flat timing at every top port (`make flat-top-models`).
 - Both LEF abstracts carry antenna areas on every signal pin.
 - The hand-off SPEF is the sign-off command's extraction of each corner,
   and `make handoff-flat-read` reads both levels' hand-off netlists and SPEF
   together (passing, every loaded driver annotated).
 - CI characterizes the placed partition at one slew point.
+
+The figures below therefore still give P13 and T11.
 
 ## Releases
 
@@ -116,12 +127,13 @@ Open items and weaknesses:
 - Shift-mode hold at the top is met by 0.016 ns at sign-off and 0.012 ns in
   flat timing (fast corner, T11), on the path from the input `hwrite` to
   `slave.state_q[3]`, because T11's repair stage read the port budgets
-  before the extraction. The fixed repair stage gives +0.055 ns in shift and
-  +0.095 ns in func at sign-off in the clean run T12, which is not a
+  before the extraction. The fixed repair stage gives +0.050 ns in shift and
+  +0.109 ns in func at sign-off in the clean run T13, which is not a
   release (above).
 - Flat crossing-pair skew is 0.492 ns against 0.5 ns at the slow corner,
   from `bridge.merge_window[3]` (clk_fast) to `merge.window_delay_q[3]`
-  (clk_bx).
+  (clk_bx). In T13 it is 0.523 ns inside `partition_3`, over the limit,
+  and the skew within clk_fast is 0.574 ns against 0.6 ns.
 - Flat hold inside the partitions is +0.046 ns at the SRAM data inputs of
   `hit_buffer` (fast, func), under the repair stage's margin of 0.05 ns; the
   partition's layout is as released.
@@ -133,13 +145,12 @@ Open items and weaknesses:
   integration notes, which `make handoff-multicycle` checks on the models.
   The hand-off of T11 holds func-only top models. The two-mode models of
   T12 read up to 0.088 ns better than flat timing at the slow corner, over
-  the comparison's tolerance of 0.06 ns, because the model gives the chip's
-  clock driver the clk_fast port's capacitance as one lumped load, which
-  slows the driver by about 0.09 ns more than the port net's resistance and
-  capacitance do in flat timing; from an ideal edge the model's arcs agree
-  with flat timing (run record "Clean run of release 1.2's candidate"). T11's models had a
+  the comparison's tolerance of 0.06 ns, because the model gave the chip's
+  clock driver the clk_fast port's 1.2 mm net as one lumped load; with a
+  buffer at the port, T13's models read at most 0.032 ns better (run record
+  "Clean run of release 1.2's second candidate"). T11's models had a
   clk_fast clock-tree arc without the partitions' own clock trees (1.445 ns
-  where the registers see 3.18 ns, slow, shift); T12's count them.
+  where the registers see 3.18 ns, slow, shift); T12's and T13's count them.
 - The drop along the supply straps fed from their ends is a hand estimate
   (run record "Clean run and release 1.0").
 
