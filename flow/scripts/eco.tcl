@@ -100,13 +100,18 @@ proc ::report_state {title} {
 
 # Shift: endpoints under the hold margin, worst slack per endpoint and
 # corner. With only the misses listed, run T9 ended with five held-data
-# endpoints between 0.005 and 0.015 ns in shift at the fast corner.
+# endpoints between 0.005 and 0.015 ns in shift at the fast corner. The
+# list takes 0.01 ns more than the margin, since sign-off picks the port
+# budgets' reference register at each corner alone (readout/header_q[71]
+# at the fast corner, where this session took readout/header_q[95]):
+# hwdata[5] to slave.held_data[5] was not listed here and read +0.04995 ns
+# at sign-off (T13's databases, repair stage of commit 4b2d200).
 if {$mode eq "shift"} {
   report_state "shift, as routed"
   set misses [dict create]
   foreach corner $::env(CORNERS) {
     foreach end [sta::find_timing_paths -path_delay min -corner $corner -group_path_count 100000 \
-                   -endpoint_path_count 1 -slack_max $margin] {
+                   -endpoint_path_count 1 -slack_max [expr {$margin + 0.01}]] {
       set pin [get_full_name [$end pin]]
       dict set misses $pin $corner [sta::time_sta_ui [$end slack]]
     }
@@ -116,7 +121,7 @@ if {$mode eq "shift"} {
     puts $handle [list $pin $slacks]
   }
   close $handle
-  puts "Shift-mode hold under the margin of $margin ns: [dict size $misses] endpoints, listed in $hold_list"
+  puts "Shift-mode hold under [expr {$margin + 0.01}] ns: [dict size $misses] endpoints, listed in $hold_list"
   exit
 }
 
