@@ -875,8 +875,8 @@ to a later release of the block:
 * In T13 the flat crossing-pair skew is 0.523 ns against 0.5 ns at the slow
   corner, inside ``partition_3``, whose clk_fast pin takes the clock
   0.224 ns after its clk_half pin once routed. The top's repair stage of commit
-  4b2d200 puts buffers ahead of such a clk_half pin; a clean run with that
-  change has not been made.
+  4b2d200 puts buffers ahead of such a clk_half pin (0.398 ns on T13's
+  routed database); a clean run with that change has not been made.
 * Capture is not timed, and the switching of ``scan_en`` and ``test_mode``
   is timed in neither sign-off mode (see Scan).
 * No port or register shows that the dividers have started or in which

@@ -195,7 +195,41 @@ the repair stage's margin of 0.05 ns (T13: +0.050142 ns on the same path).
 The stage had not listed that endpoint: it picks the port budgets'
 reference register once for both corners (``readout/header_q[95]``), and
 sign-off at each corner alone (``readout/header_q[71]`` at the fast
-corner).
+corner). The stage now lists shift endpoints under 0.06 ns. In a third trial
+with that change (commit c78259c's repair stage, again on T13's routed
+database) it gave 59 and 2 shift delay cells and one clk_half trim buffer at
+``partition_0`` and ``partition_3``, with these figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - third trial
+     - T13 as run
+   * - sign-off hold, shift, fast
+     - +0.065 ns (``slave.held_data[4]`` to ``bridge.command_data_q[4]``)
+     - +0.050 ns
+   * - sign-off hold, func, fast
+     - +0.110 ns
+     - +0.109 ns
+   * - sign-off setup, func, slow
+     - +0.262 ns
+     - +0.233 ns
+   * - flat crossing-pair skew, slow
+     - 0.398 ns (``partition_2``)
+     - 0.523 ns
+   * - flat skew clk_fast, clk_half (slow)
+     - 0.574, 0.450 ns
+     - 0.574, 0.505 ns
+   * - flat hold, both modes, fast
+     - +0.051 ns
+     - +0.047 ns
+
+``signoff run`` on the third trial's database passes 30 checks and fails
+only the record, which compares its figures with release 1.1's (setup
++0.262 against +0.105 ns, 138 excepted endpoints against 136); ``make
+signoff`` records a run's own figures before ``make release`` compares
+them.
 
 Not run
 -------
@@ -207,6 +241,9 @@ Not run
   ``make signoff``).
 - Pictures of T13: the README's pictures stay those of the release, T11 and
   P13.
+- A clean run of the repair stage's trim and listing change: the trials ran
+  the stage alone on T13's routed database, and flat-top-models, the
+  hand-off and the flat read were not run on them.
 
 The excerpts ``P15_signoff.txt``, ``T13_signoff.txt``, ``T13_flat_check.txt``,
 ``T13_top_models.txt`` and ``T13_flat_read.txt`` in ``runs/excerpts`` hold

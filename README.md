@@ -44,8 +44,10 @@ candidate" and "Clean run of release 1.2's second candidate"):
   the slow corner is 0.523 ns against 0.5 ns, in `partition_3`, whose
   clk_fast pin takes the clock 0.224 ns after its clk_half pin once routed.
   The top's repair stage now adds buffers ahead of such a clk_half pin
-  (commit 4b2d200, tried on T13's databases but not yet in a clean
-  run).
+  (commit 4b2d200) and lists shift hold endpoints 0.01 ns above its margin
+  (commit c78259c). Tried on T13's routed database, the two give flat
+  crossing-pair skew 0.398 ns and shift hold +0.065 ns at sign-off, but no
+  clean run has been made of them.
 
 What the two runs showed, beside that:
 - P14 and P15 rebuilt P13's partition exactly: equal databases and views,
