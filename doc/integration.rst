@@ -840,11 +840,7 @@ to a later release of the block:
 * Releases 1.0 and 1.1 cut each partition to its four first protons before
   the boundary merge. A boundary train's fifth proton then takes no part in
   the merge, so its partner pairs with the other member of that train, which
-  can lose a proton or send one with the wrong train and quality. The mended
-  design (every proton to the merge) gives SIGNOFF PASS at both levels in
-  one ``make signoff`` of commit 59ad4d3 (runs P17 and T16), with every own
-  check passing, and is not released yet; these notes do not describe its
-  figures.
+  can lose a proton or send one with the wrong train and quality.
 
 * Release 1.1's LEF abstracts carry no antenna areas, so with them each
   chip net into the block should get a diode beside the pin. After release

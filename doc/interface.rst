@@ -150,9 +150,9 @@ register does not have.
 A served access inserts wait states (HREADYOUT low) until the clk_fast side
 has acknowledged it. With hclk at 50 MHz and clk_fast at 160.32 MHz, a read
 inserts 5 wait states and a write 6 when the handshake is idle. An access whose
-address phase is sampled on the edge that ends the previous data phase inserts
-7, and a read one hclk cycle later inserts 6, because the previous handshake is
-still returning to idle. On silicon each synchronizer can take one more edge
+address phase is sampled on the edge that ends the previous served access's
+data phase inserts 7, and a read one hclk cycle later inserts 6, because the
+previous handshake is still returning to idle. On silicon each synchronizer can take one more edge
 whenever its input changes, and each such edge adds at most one wait state,
 also with the crossing paths at their maximum delay. An access on an idle
 handshake waits on two changes (request and acknowledge rising) and can insert

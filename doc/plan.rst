@@ -175,7 +175,8 @@ first (``partition_0`` words 0 to 5, then ``partition_1`` and so on).
      - unwritten: the named crossing was not written since the functional reset ended;
        all 24 hit words are zero
    * - 26
-     - strobe error: any STATUS bit is set at F2 after the edge that sampled the accept
+     - strobe error: any STATUS bit is set as STATUS stands before F2 after the edge that
+       sampled the accept (a bit that changes on F2 itself counts with its old value)
    * - 31:27
      - zero
 
@@ -733,12 +734,11 @@ smaller partition would take a taller and narrower outline with a wider
 column.
 
 The table is the derivation at the freeze. With five candidates a partition
-the top's cells at placement are 351,642 um2 in the column, 36.2% of it
-(run T15), and the rule above would ask for a column of about 303 um. The
-outline stays as frozen, since the die-area goal holds it. The column's
-tree is built of sg13g2_buf_8 below a sg13g2_buf_16 root, which holds its
-utilization after the tree and repair at 39.7% against the 40% allowed (run
-T16; 40.7% with a tree of buf_16 throughout, run T15).
+the top's cells in the column are 351,642 um2 at placement, 36.2% of it,
+and 39.7% after the tree and repair against the 40% allowed (run T16); the
+rule above would ask for a column of about 303 um. The outline stays as
+frozen, since the die-area goal holds it. The column's tree is built of
+sg13g2_buf_8 below a sg13g2_buf_16 root.
 
 Power
 -----

@@ -21,45 +21,29 @@ repair on the extraction", at commit 59ad4d3.
 
 **The current design is signed off at both levels, and is not released
 yet.** One `make signoff` of a clean checkout of commit 59ad4d3, with 8
-threads a stage, gives **SIGNOFF PASS** for the partition (run P17, 28
+threads a stage and its sign-off steps from commit 4973e27, which changes
+only `signoff/pending`, gives **SIGNOFF PASS** for the partition (run P17, 28
 checks) and for the top (run T16, 29 checks), and every own check passes
 (Figures of the current design, below). `make release` on P17 and T16
 passes the release bars at both levels (29 and 30 checks). The design is not
 declared a release, because the integration notes still describe release
 1.1 (commit 6b8cc53), which stays the latest release.
 
-Release 1.1 cut each partition to its four first protons before the
-boundary merge, so a boundary train's fifth proton took no part in it. Its
-partner then paired with the other member of that train, which can lose a
-proton or send one with the wrong train and quality. From commit e713688
-every partition sends all its protons on `cand_data` (five candidates, 120
-bits), and the top merges and sorts all 20 slots, with the same stages and
-latency. The testbench's `boundary_cut` run checks two such crossings
-against stated primitives. The top's ports are unchanged.
+Releases 1.0 and 1.1 cut each partition to its four first protons before
+the boundary merge, so a boundary train's fifth proton takes no part in it
+and its partner pairs with the other member of that train, which can lose a
+proton or send one with the wrong train and quality. The current design
+does not: every partition sends all its protons on `cand_data` (five
+candidates, 120 bits), and the top merges and sorts all 20 slots, with the
+same stages and latency; runs P17 and T16 sign it off. The testbench's
+`boundary_cut` run checks two such crossings against stated primitives.
+The top's ports are those of the releases. The run records "Every proton
+to the merge" and "Column and repair on the extraction" give the runs and
+trials that led to the current layout.
 
-How the current layout came about (run records "Every proton to the merge"
-and "Column and repair on the extraction"):
-- The first clean run of the mended design (P16 and T14, commit bf1653a)
-  signed off the partition and overflowed the top's global route. A smaller
-  sort (aab2d3d, proven equal to the rank-based one by `make
-  sort-equivalence`) and global-route layer adjustments (efff41c) mended
-  that, and run T15 routed clean but missed setup by 0.021 ns on one
-  endpoint, from `bridge.read_partition_q[0]` to `bridge.read_data[11]`,
-  with the column at 40.7% against the plan's 40%.
-- The repair stage had swapped pins on that path and then, as the record
-  reads it, timed the swapped nets on wire-load models. Commit 59ad4d3 repairs the top's setup on the extraction by sizing
-  only, which keeps each net's extracted parasitics (T15-R3: +0.072 ns on
-  T15's routed database), and builds the column's clock tree of
-  sg13g2_buf_8 below a buf_16 root, where the tree builder had chosen buf_16
-  throughout (trials T15-C1 and T15-C3 on T15's placement).
-- In the clean run of 59ad4d3 the partition's database equals P16's and the
-  top's equal those of trial T15-C1 (equal sha256). The checkout was moved
-  to commit 4973e27, which removes the pending rows of T15's misses and
-  changes nothing else, before the top's sign-off ran.
-- The project has no metal-only or patch ECO tied to an earlier layout:
-  the repair stage (`make top-eco`, `flow/scripts/eco.tcl`) is a stage of
-  the flow and ran on T16's routed database.
-- Commits after 4973e27 change documents and records only.
+The repair stage (`make top-eco`, `flow/scripts/eco.tcl`) is a stage of
+the flow and the project's only ECO; it ran on T16's routed database.
+Commits after 4973e27 change documents and records only.
 
 ## Releases
 
